@@ -25,6 +25,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/place_post.tcl
+# Cells that repair leaves over a bank or an SRAM go to its edge before each
+# legalization (DPL-0036 at the tile otherwise).
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/off_blocks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/off_blocks.tcl
 
 # Corners: each stage from the floorplan on repairs at both
 export CORNERS = slow fast

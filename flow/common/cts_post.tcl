@@ -2,7 +2,24 @@
 
 set block [ord::get_db_block]
 
-# SRAM clock pins join the nearest leaf of the register tree
+# The net that a clock net descends from through tree buffers alone
+proc flow_tree_root { net } {
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return $net
+    }
+    set driver_inst [$driver getInst]
+    if { ![string match BUF* [[$driver_inst getMaster] getName]] } {
+      return $net
+    }
+    set net [[$driver_inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# SRAM clock pins join the nearest leaf of the register tree that descends from
+# their own clock net through buffers alone, never a leaf behind a clock gate
 global flow_sram_clocks
 foreach entry $flow_sram_clocks {
   lassign $entry inst root_net_name
@@ -31,6 +48,10 @@ foreach entry $flow_sram_clocks {
       }
     }
     if { $flops == 0 } {
+      continue
+    }
+    set root [flow_tree_root $net]
+    if { $root eq "NULL" || [$root getName] ne $root_net_name } {
       continue
     }
     lassign [$driver_inst getLocation] driver_x driver_y

@@ -1,5 +1,8 @@
 # Clock tree set-up, before clock_tree_synthesis
 
+# Cells off the blocks before each legalization of this stage
+source $::env(PROJECT_ROOT)/flow/common/off_blocks.tcl
+
 # Clock wires are routed on M5, whose resistance (19 ohm/um) is well below the
 # platform's default clock estimate of 51 ohm/um.
 set_wire_rc -clock -layer M5

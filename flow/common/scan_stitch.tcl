@@ -185,7 +185,10 @@ foreach inst [$block getInsts] {
   lassign [scan_center $inst] x y
   set grid_x [expr {min((1 << $bits) - 1, ($x - [$die xMin]) * (1 << $bits) / $span)}]
   set grid_y [expr {min((1 << $bits) - 1, ($y - [$die yMin]) * (1 << $bits) / $span)}]
-  dict lappend trees $tree [list [scan_hilbert $grid_x $grid_y $bits] $inst]
+  # a flop behind a clock gate belongs to that gate's branch
+  set driver [scan_driver $clock_net]
+  set branch [expr {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] ? $net_name : ""}]
+  dict lappend trees $tree [list [scan_hilbert $grid_x $grid_y $bits] $inst $branch $x $y]
 }
 if { [llength $unclocked] > 0 } {
   utl::error FLW 950 "[llength $unclocked] scan flops have no clock tree from a clock port, first [lrange $unclocked 0 4]."
@@ -274,9 +277,41 @@ foreach position $free {
 
 # Each tree's flops, in the curve's order, are cut into one piece for each of its
 # chains, sized so that the chains through equal blocks come out equal.
+# The tree builder balances gated branches coarsely against each other (up to
+# 90 ps apart in their means at the tile, run r9), and a scan hop, which has no
+# logic, fails hold across such a gap. Each gated branch therefore stands in
+# its chain as one run, entered at the curve's index of its centre; flops that
+# no gate clocks keep their own index. Within a run, the curve's order holds.
 set lines {}
 dict for {tree members} $trees {
-  set members [lsort -integer -index 0 $members]
+  set sums [dict create]
+  foreach member $members {
+    lassign $member index inst branch x y
+    if { $branch ne "" } {
+      dict update sums $branch sum {
+        lassign [expr {[info exists sum] ? $sum : {0 0 0}}] count sum_x sum_y
+        set sum [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+      }
+    }
+  }
+  set centre [dict create]
+  set rank 0
+  dict for {branch sum} $sums {
+    lassign $sum count sum_x sum_y
+    set grid_x [expr {min((1 << $bits) - 1, ($sum_x / $count - [$die xMin]) * (1 << $bits) / $span)}]
+    set grid_y [expr {min((1 << $bits) - 1, ($sum_y / $count - [$die yMin]) * (1 << $bits) / $span)}]
+    dict set centre $branch [list [scan_hilbert $grid_x $grid_y $bits] [incr rank]]
+  }
+  set keyed {}
+  foreach member $members {
+    lassign $member index inst branch
+    lassign [expr {$branch eq "" ? [list $index 0] : [dict get $centre $branch]}] major minor
+    lappend keyed [list $major $minor $index $inst]
+  }
+  # Tcl's sort is stable: the last key sorted is the first in rank
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
+  set members [lmap member $keyed {list [lindex $member 2] [lindex $member 3]}]
+  utl::report "Scan: clock tree $tree, [dict size $sums] gated branches each in one run."
   set own [lsearch -all -index 4 $chains $tree]
   if { [llength $own] == 0 } {
     utl::error FLW 956 "Clock tree $tree has [llength $members] scan flops and no chain."

@@ -47,3 +47,6 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report_pre.tcl
