@@ -100,7 +100,8 @@ flat-timing-test:
 	grep "^flat timing func slow: FAIL" $(FLAT_LOGS)/tight.log
 
 # Sign-off from a clean checkout: both levels to GDS and views, the sign-off runs,
-# the own checks on the final databases, and one verdict line for each level
+# the own checks on the final databases, and one verdict line for each level.
+# 'make signoff SIGNOFF_RECORD=1' records the figures in runs/signoff.csv.
 FINAL_BANK = $(FLOW_BUILD)/sf_bank/results
 FINAL_TILE = $(FLOW_BUILD)/sf_tile/results
 FINAL_ARGS = NETLIST=$(FINAL_TILE)/6_final.v BANK_NETLIST=$(FINAL_BANK)/6_final.v \

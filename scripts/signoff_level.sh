@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # One level's sign-off run and own checks, ending in one verdict line
-# (scripts/signoff_level.sh LEVEL TARGET...; each TARGET is a make target of an own check)
+# (scripts/signoff_level.sh LEVEL TARGET...; each TARGET is a make target of an own check).
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
 cd "$(dirname "$0")/.."
 level=$1
 shift
 out=build/signoff/$level
 mkdir -p build/signoff
 
-signoff run signoff/$level.toml -j "${SIGNOFF_CORES:-8}" --out "$out" > build/signoff/$level.log 2>&1
+signoff run signoff/$level.toml -j "${SIGNOFF_CORES:-8}" --out "$out" ${SIGNOFF_RECORD:+--record} > build/signoff/$level.log 2>&1
 verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" build/signoff/$level.log | tail -1 | awk '{print $1, $2}')
 [ -n "$verdict" ] || verdict="SIGNOFF ERROR (no verdict line)"
 
