@@ -58,7 +58,7 @@ proc flow_cells_off_blocks { } {
           }
         }
         if { $free } {
-          $inst setLocation [expr {$new_x - [$cell dx] / 2}] [expr {$new_y - [$cell dy] / 2}]
+          $inst setLocation [expr {$new_x - [$cell getDX] / 2}] [expr {$new_y - [$cell getDY] / 2}]
           incr moved
           break
         }
