@@ -16,6 +16,9 @@ set_clock_groups -physically_exclusive -group {clk_core pclk} -group scan_clk
 # takes back by clocking each bank that much early. Before the tree the ideal clock models it here.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set_clock_latency -180 [get_pins u_bank*/clk_core]
+} else {
+  # The placement's SDC, read back by the tree step, still holds the model.
+  unset_clock_latency [get_pins u_bank*/clk_core]
 }
 
 # drivers and loads

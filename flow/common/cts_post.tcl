@@ -68,16 +68,16 @@ foreach entry $flow_sram_clocks {
   utl::report "[$inst getName]/clk joins [$best_net getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its driver"
 }
 
-# The tile's APB tree takes the insertion delay of the core tree
-if { [llength [get_clocks -quiet pclk]] > 0 } {
-  source $::env(PROJECT_ROOT)/flow/common/tree_balance.tcl
-}
-
 # Port budgets count from the tree's mean arrival, so the SDC is read again now
 # that the tree exists. SDC_FILE is no longer set at this stage.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# The tile's APB tree takes the insertion delay of the core tree
+if { [llength [get_clocks -quiet pclk]] > 0 } {
+  source $::env(PROJECT_ROOT)/flow/common/tree_balance.tcl
+}
 estimate_parasitics -placement
 
 repair_timing_helper

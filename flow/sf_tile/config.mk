@@ -50,3 +50,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.t
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report_pre.tcl
+
+# Output stages of mesh ports 2 and 3 to the end of the hub arm after global placement
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_arm.tcl
