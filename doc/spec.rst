@@ -378,7 +378,9 @@ The bank ports are on its west edge. ``u_bank0`` is placed MY, so its ports face
 hub directly. The ports of ``u_bank2`` open onto the header strip, and those of ``u_bank3`` onto the channel
 between the two top banks, and both run down into the hub. Inside the bank the four SRAMs are placed along the
 east edge, opposite the ports, in R0 or MY only, with their pin edges towards the pipeline. The buffer SRAMs form
-two pairs with facing pin edges, placed between the ingress registers and the crossbar.
+two pairs with facing pin edges, placed between the ingress registers and the crossbar. The output stages of
+mesh ports 2 and 3, whose outputs have 440 ps budgets, are drawn to the far end of the arm next to their pins
+after global placement.
 
 ==========================================  ==========================  ============================================
 pins                                        edge                        place

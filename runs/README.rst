@@ -128,8 +128,39 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - not routed
      - 412.7 x 307.3
      - 56,101
+   * - ``r11``
+     - sf_tile
+     - stopped in detailed placement (DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 412.7 x 307.3
+     - not read
+   * - ``r12``
+     - sf_tile
+     - clock tree, stopped in its repair
+     - -169.4 (placed); -178.0 (tree)
+     - -2,026
+     - -17.3 (ideal clocks)
+     - not routed
+     - not routed
+     - 412.7 x 307.3
+     - 56,417
+   * - ``r13``
+     - sf_tile
+     - detailed placement with setup repair
+     - -12.5
+     - -116
+     - -17.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 412.7 x 307.3
+     - 57,029
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
 SLVT at the tile (``r6``), the placement repair (``r7``), the bank to GDS (``r8``) and the tile's first pass with
-scan and the output-stage trials (``r9``, which also records ``r10``).
+scan and the output-stage trials (``r9``, which also records ``r10``), and the tile placements with the
+select copies and the arm's output stages (``r11`` to ``r13``).

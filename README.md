@@ -35,7 +35,7 @@ Every open item is listed in `signoff/pending` with its figure and cause.
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.34%, estimate | `r8_bank_routed` |
 | bank sign-off checks | SIGNOFF PASS in one run | all passed, over two runs | `r8_bank_routed`, commits c54d245 and 909f969 |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | -3.6 ps without scan (`r7`); -46.2 ps with scan, before the last repair (`r10`), estimates | `r7_tile_place_repair`, `r9_tile_first_pass` |
+| tile setup slack after placement, SS | no worse than -44 ps | -12.5 ps with scan (estimate) | `r13` in `runs/r11_r13_tile_placement.rst`, commit c339ad9 |
 | SLVT share | at most 32% | bank 0%, tile 9.7% | `r8_bank_routed`, `r7_tile_place_repair` |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,662 or 3,663 and 1 x 24 | scan shift simulation |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | not yet | |
