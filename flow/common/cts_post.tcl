@@ -74,9 +74,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The tile's APB tree takes the insertion delay of the core tree
+# At the tile, the gated branches of the core tree are balanced, and the APB
+# tree then takes the core tree's insertion delay
 if { [llength [get_clocks -quiet pclk]] > 0 } {
+  source $::env(PROJECT_ROOT)/flow/common/branch_balance.tcl
   source $::env(PROJECT_ROOT)/flow/common/tree_balance.tcl
+  set ::env(TNS_END_PERCENT) 10
 }
 estimate_parasitics -placement
 
