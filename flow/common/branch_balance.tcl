@@ -41,8 +41,8 @@ proc branch_head { iterm } {
   return {}
 }
 
-proc branch_means { } {
-  global block bank_insertion
+proc branch_means { bank_insertion } {
+  set block [ord::get_db_block]
   set sums [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -91,7 +91,7 @@ estimate_parasitics -placement
 set stage_delay 15.0
 set added_total 0
 for { set round 1 } { $round <= 2 } { incr round } {
-  set means [branch_means]
+  set means [branch_means $bank_insertion]
   set latest [tcl::mathfunc::max {*}[lmap {head entry} $means {
     expr {[lindex $entry 1] >= 50 ? [lindex $entry 0] : -1e9}}]]
   set earliest [tcl::mathfunc::min {*}[lmap {head entry} $means {lindex $entry 0}]]
@@ -137,6 +137,6 @@ for { set round 1 } { $round <= 2 } { incr round } {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-set arrivals [lmap {head entry} [branch_means] {lindex $entry 0}]
+set arrivals [lmap {head entry} [branch_means $bank_insertion] {lindex $entry 0}]
 utl::report [format "Branch balance: %d buffers in all, mean arrivals now %.1f to %.1f ps" $added_total \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
