@@ -29,6 +29,7 @@ module sf_tile_tb;
   localparam logic [11:0] REG_PERR_COUNT = 12'h014;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_MIN_CYCLES = 4;
+  localparam int BIST_WALK_MARGIN = 640;
 
   // ports
   logic clk_core;
@@ -281,6 +282,7 @@ module sf_tile_tb;
   int rx_ready_falls;
   bit pwrok_previous;
   longint pwrok_rise_cycle;
+  longint rx_ready_rise_cycle;
   longint rx_ready_fall_cycle;
   bit park_ack_previous;
   int park_ack_rises;
@@ -330,6 +332,14 @@ module sf_tile_tb;
       if (sb_sf_pwr_en || sb_park_ack) begin
         fail("sb_sf_pwr_en or sb_park_ack high while in reset");
       end
+    end
+
+    // Edges 1 and 2 after the release still find the port in reset, so edge 3 is the first to sample
+    // sb_sf_pwrok and edge 4 the second synchronizer stage. The registered sb_sf_pwr_en follows at edge 5.
+    if (core_reset_active && core_reset_released && cycle > core_reset_release_cycle + 2 &&
+        cycle <= core_reset_release_cycle + 4 && sb_sf_pwr_en) begin
+      fail($sformatf("sb_sf_pwr_en high at edge %0d after the release of rst_core_n",
+                     cycle - core_reset_release_cycle));
     end
 
     // unknown outputs
@@ -486,6 +496,7 @@ module sf_tile_tb;
     pwrok_previous = sb_sf_pwrok;
     if (lnk_rx_ready && !rx_ready_previous) begin
       rx_ready_rises++;
+      rx_ready_rise_cycle = cycle;
       if (rx_ready_falls > 0 && cycle - rx_ready_fall_cycle < LINK_STOP) begin
         fail($sformatf("lnk_rx_ready rose %0d cycles after it fell", cycle - rx_ready_fall_cycle));
       end
@@ -1576,9 +1587,15 @@ module sf_tile_tb;
     drain(20000, "after last recovery");
   endtask
 
-  // BIST in the bring-up after rst_core_n, with and without a stuck bit
-  task automatic bist_bring_up(logic [19:0] expected_fail, string where, int first_set = 0);
+  // BIST in the bring-up after rst_core_n, with and without a stuck bit. The fault is removed once BIST_DONE
+  // reads one, or release_cycles after the release of rst_core_n.
+  task automatic bist_bring_up(logic [19:0] expected_fail, string where, int first_set = 0,
+                               longint release_cycles = 0);
     core_reset(5 * clk_period_ns);
+    if (release_cycles > 0) begin
+      `WAIT_FOR(cycle >= core_reset_release_cycle + release_cycles, 20000, {where, ": release of the fault"})
+      fault_clear();
+    end
     // STATUS lags clk_core by up to three pclk cycles: let the reset reach it first
     repeat (4) @(posedge pclk);
     apb_expect(REG_STATUS, 32'h40, 32'h0, {where, ": BIST_DONE while BIST runs"});
@@ -1595,10 +1612,25 @@ module sf_tile_tb;
     int bank;
     int memory;
     int line_memory;
+    longint bring_up_cycles;
     string bank_memories [4] = '{"u_tag0", "u_tag1", "u_sharer0", "u_sharer1"};
     apb_expect(REG_STATUS, 32'hC0, 32'h00, "BIST_DONE without BIST");
     apb_write(REG_CTRL, 32'h1);
     bist_bring_up(20'h0, "clean BIST");
+    bring_up_cycles = rx_ready_rise_cycle - core_reset_release_cycle;
+
+    // The init walk after BIST clears what BIST left. A 1 stuck in the last word of a tag SRAM through BIST
+    // stays stored once the fault is removed, here BIST_WALK_MARGIN cycles before the end of the bring-up,
+    // timed from the clean one. BIST then only reads, and the walk has not yet begun.
+    fault_set_stuck("fakeram_256x128", "u_bank0 u_tag0", SETS - 1, 5, 1'b1);
+    bist_bring_up(20'h00010, "stuck bit removed before the init walk", 0, bring_up_cycles - BIST_WALK_MARGIN);
+    for (int quadrant = 0; quadrant < PORTS; quadrant++) begin
+      push_response(next_fresh_line(0, SETS - 1), cluster_in(quadrant), 1'b0);
+    end
+    drain(4000, "lookups in the last set");
+    repeat (4) @(posedge pclk);
+    apb_expect(REG_PERR_COUNT, 32'hFF, 32'h0, "PERR_COUNT after the init walk");
+    apb_expect(REG_STATUS, 32'h20, 32'h0, "STATUS.PERR after the init walk");
 
     // A stuck 0 fails only the reads of ones, a stuck 1 only the reads of zeros. One SRAM, then the same bit
     // of every SRAM of a kind at once, so that each fail bit must show its own SRAM. A bank SRAM keeps the stuck
@@ -1989,6 +2021,7 @@ module sf_tile_tb;
     rx_ready_falls = 0;
     pwrok_previous = 0;
     pwrok_rise_cycle = -1;
+    rx_ready_rise_cycle = -1;
     rx_ready_fall_cycle = 0;
     park_ack_previous = 0;
     park_ack_rises = 0;
