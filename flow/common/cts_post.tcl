@@ -79,10 +79,16 @@ set_propagated_clock [all_clocks]
 if { [llength [get_clocks -quiet pclk]] > 0 } {
   source $::env(PROJECT_ROOT)/flow/common/branch_balance.tcl
   source $::env(PROJECT_ROOT)/flow/common/tree_balance.tcl
-  set ::env(TNS_END_PERCENT) 10
 }
 estimate_parasitics -placement
 
-repair_timing_helper
+# At the tile the setup repair after the tree had run 430 iterations in 45
+# minutes, at -48 ps, without ending (r13), so the tree step repairs hold only
+# there, and setup stays as placement and the tree leave it.
+if { [llength [get_clocks -quiet pclk]] > 0 } {
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

@@ -54,8 +54,6 @@ export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report_pre.tcl
 # Output stages of mesh ports 2 and 3 to the end of the hub arm after global placement
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_arm.tcl
 
-# Setup repair after the tree and at global route works on the worst tenth of the
-# violating endpoints (TNS_END_PERCENT 10, set in the hooks of those stages so that
-# placement keeps its full repair): over all of them, the tree step of r13 had
-# run 310 iterations in 35 minutes with all 1,338 endpoints still failing.
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_pre.tcl
+# No repair at global route: the tree step's setup repair did not end in 45
+# minutes (r13), and the first full pass of the tile goes to GDS without it.
+export SKIP_INCREMENTAL_REPAIR = 1
