@@ -158,9 +158,30 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - not routed
      - 412.7 x 307.3
      - 57,029
+   * - ``r13`` tree
+     - sf_tile
+     - clock tree, hold repair only
+     - -160.8
+     - -61,708
+     - -68.1
+     - not read
+     - not routed
+     - 412.7 x 307.3
+     - 63,979
+   * - ``r14_make_signoff``
+     - sf_bank
+     - GDS, views, SIGNOFF PASS (tile stopped in its tree step)
+     - +1.8
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 125.6 x 135.5
+     - 21,170
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
 SLVT at the tile (``r6``), the placement repair (``r7``), the bank to GDS (``r8``) and the tile's first pass with
 scan and the output-stage trials (``r9``, which also records ``r10``), and the tile placements with the
-select copies and the arm's output stages (``r11`` to ``r13``).
+select copies and the arm's output stages (``r11`` to ``r13``), and the tile's clock tree with the first
+``make signoff`` from a clean checkout (``r13``, ``r14``).

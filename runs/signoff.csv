@@ -8,15 +8,15 @@ sf_bank,bench_window_start_ns,15177
 sf_bank,bench_window_victim_sharers_max,2
 sf_bank,bench_window_victim_sharers_min,2
 sf_bank,bench_window_victims,2000
-sf_bank,cell_area_um2,3239.3
+sf_bank,cell_area_um2,3253.25
 sf_bank,core_area_um2,16457.8
 sf_bank,die_area_um2,17017
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
-sf_bank,hold_slack_ns,0.005256
+sf_bank,hold_slack_ns,0.006795
 sf_bank,period_ns,0.888
-sf_bank,power_mw,35.3773
-sf_bank,setup_slack_ns,0.010081
+sf_bank,power_mw,35.4053
+sf_bank,setup_slack_ns,0.0018
 sf_bank,synth_cells,20765
 sf_bank,timed_endpoints,19744
-sf_bank,wire_length_um,186671
+sf_bank,wire_length_um,186744

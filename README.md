@@ -12,10 +12,11 @@ tile parks and unparks them through a power sequencer.
 The routed bank (run `r8_bank_routed`): the pipeline, queue and walker against the west edge with its ports,
 and the four tag and sharer SRAMs in a row against the east edge.
 
-**The design is not signed off.** The bank has been through the whole flow, and every sign-off check has
-passed on its routed database, though across two runs (`r8_bank_routed`), not in one. The tile has been through
-scan insertion and placement, and its clock tree stopped in hold repair (`r9_tile_first_pass`); it is not routed.
-Every open item is listed in `signoff/pending` with its figure and cause.
+**The design is not signed off.** The bank passes sign-off: `make signoff` from a clean checkout took it to
+GDS and views and ended in SIGNOFF PASS (`r14_make_signoff`). The tile has been placed with scan within the
+placement target (`r13`, -12.5 ps) and through its clock tree with hold repaired (`r13_r14_tile_clock_tree`);
+it is not routed, so it has no sign-off run, and the RTL is not yet frozen. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -24,21 +25,21 @@ Every open item is listed in `signoff/pending` with its figure and cause.
 | responses at ingress, peak workload | 1,000 a kcycle | 1,000 | `r8_bank_routed` (bench), commit 286eec3 |
 | lookups of one bank | 500 a kcycle | 500 | `r8_bank_routed` (bench) |
 | ingress to egress, no contention | at most 10 cycles | 10 | `r8_bank_routed` (bench) |
-| mutants caught, tile (all, control) | 26 of 30, 14 of 20 | 27, 17 | `signoff --only mutants`, commit 286eec3 |
-| mutants caught, bank (all, control) | 26 of 30, 14 of 20 | 29, 15 | `signoff --only mutants`, commit 286eec3 |
-| coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, commit 286eec3 |
+| mutants caught, tile (all, control) | 26 of 30, 14 of 20 | 28, 17 | `signoff --only mutants`, commit 3c7601e |
+| mutants caught, bank (all, control) | 26 of 30, 14 of 20 | 29, 16 | `signoff --only mutants`, commit 3c7601e |
+| coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, commit 3c7601e |
 | tile logic cells (synthesized, buffers and banks aside) | 17,000 planned, at most 51,000 | 45,703 | `signoff --only size`, commit efecda2 |
-| bank cells (placed, taps aside) | 25,000 planned, at most 50,000 | 20,966 | `r8_bank_routed` |
-| bank utilization | 52% | 54.4% (routed, fill aside) | `r8_bank_routed` |
+| bank cells (placed, taps aside) | 25,000 planned, at most 50,000 | 21,170 | `r14_make_signoff` |
+| bank utilization | 52% | 54.5% (routed, fill aside) | `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1 | 125.6 x 135.5 um | `r8_bank_routed` |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +10.1 ps, +5.3 ps | `r8_bank_routed` |
-| bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.34%, estimate | `r8_bank_routed` |
-| bank sign-off checks | SIGNOFF PASS in one run | all passed, over two runs | `r8_bank_routed`, commits c54d245 and 909f969 |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r14_make_signoff` |
+| bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS (27 checks), and SIGNOFF PASS again on the database of `r8_bank_routed` (28 checks) | `r14_make_signoff`, commit 0270572; `r8_bank_routed` database, commit 3c7601e |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
 | tile setup slack after placement, SS | no worse than -44 ps | -12.5 ps with scan (estimate) | `r13` in `runs/r11_r13_tile_placement.rst`, commit c339ad9 |
-| SLVT share | at most 32% | bank 0%, tile 9.7% | `r8_bank_routed`, `r7_tile_place_repair` |
+| SLVT share | at most 32% | bank 0%, tile 9.2%, tile with banks 4.0% | own check on `r13`'s clock-tree database |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,662 or 3,663 and 1 x 24 | scan shift simulation |
-| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | not yet | |
+| clk_core at the tile, after the clock tree | 1.125 GHz at SS, 0.63 V, 100 C | -160.8 ps setup, -68.1 ps hold, not routed (estimates) | `r13_r14_tile_clock_tree`, commit db53213 |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | not yet | |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
@@ -49,12 +50,13 @@ and placed slack on estimated wires, so they are estimates.
 Closed: the interface and the specification, two Murphi models (`make model`) whose counterexamples are bench
 cases, the whole RTL at full size, a self-checking tile testbench of twelve runs with its reference model,
 mutants and coverage at both levels in CI, the constraints of every mode, the UPF, scan insertion and chain
-checks at both levels, and the bank through clock tree, routing, GDS, views and its sign-off run.
+checks at both levels, the bank through clock tree, routing, GDS, views and a passing sign-off run from
+`make signoff`, and the tile's placement with scan within its target.
 
-Open: the tile's clock tree (hold between gated branches of the `clk_core` tree in test mode), its routing,
-GDS, views and sign-off run, its placed timing with scan (-46.2 ps before the last repair, against -44 ps), one
-bank sign-off run that passes in full, the own checks on the final tile netlist, flat timing, `make signoff` from
-a clean checkout, and RTL freeze. `signoff/pending` holds one row for each.
+Open: the tile's setup after the clock tree (not repaired, -160.8 ps on placement parasitics), the clock skew
+across levels (82.8 ps against 44.4 ps), the tile's routing, GDS, views and sign-off run, the own checks on the
+final tile netlist, flat timing, the tile part of `make signoff`, and RTL freeze, which waits for the tile's
+routing. `signoff/pending` holds one row for each.
 
 ## Layout of the repository
 
@@ -79,7 +81,9 @@ a clean checkout, and RTL freeze. `signoff/pending` holds one row for each.
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator,
 Icarus Verilog for the four-state simulations, KLayout and ImageMagick for the pictures, and Debian's `rumur`
-for `make model`, which runs outside CI. The SRAM models in `rtl/macros/` stand in for the kit's macros in
+for `make model`, which runs outside CI. The tile's pclk tree balance (`flow/common/tree_balance.tcl`) reads
+mean clock arrivals with a procedure of the installed `signoff`'s Tcl library, so the tile's flow needs
+`signoff` too. The SRAM models in `rtl/macros/` stand in for the kit's macros in
 simulation only, because the kit ships an empty stub for `fakeram7_64x256` and a model of `fakeram_256x128`
 that ORs writes into the word.
 
