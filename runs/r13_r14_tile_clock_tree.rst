@@ -66,3 +66,37 @@ no tile verdict yet.
 
 A second full run of ``signoff run signoff/sf_bank.toml`` on the database of ``r8_bank_routed``, whose views the
 tile of ``r13`` uses, also ended in SIGNOFF PASS (28 checks, commit 3c7601e).
+
+Global routing of ``r13``
+-------------------------
+
+The global route step had passed 11 of its 30 congestion iterations after 25 minutes and was still running when
+these records were written. A separate pass of the router on the tree step's database, without congestion
+iterations (``global_route -congestion_iterations 0 -allow_congestion``), reads 82,851 overflowed edges at an
+overall use of 40% of the derated tracks, so the overflow is local. Summed over 40 um squares, the worst are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - area (um)
+     - overflow
+     - place
+   * - x 200 to 240, y 80 to 120
+     - 6,850
+     - the 20 um channel between the buffer SRAM pairs and the gap between the pairs, where their pins are
+   * - x 400 to 440, y 120 to 160
+     - 6,741
+     - the end of the hub arm at the mesh port 2 and 3 pins, next to the box of the output stages
+   * - x 280 to 320, y 80 to 160
+     - 12,072
+     - the 12 um channel between the hub and ``u_bank1`` and the arm's entrance
+   * - x 160 to 240, y 40 to 120
+     - 9,488
+     - round the buffer SRAMs
+   * - x 160 to 280, y 240 to 280
+     - 5,256
+     - over ``u_bank2``, where only M7 is free
+
+The tile is therefore not routed in this state. The next changes are a wider channel between the buffer SRAM
+pairs, the output stages' box kept clear of the pin edge with more room, and routing layer adjustments for the
+channels, each to be judged at global route.
