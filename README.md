@@ -15,7 +15,8 @@ and the four tag and sharer SRAMs in a row against the east edge.
 **The design is not signed off.** The bank passes sign-off: `make signoff` from a clean checkout took it to
 GDS and views and ended in SIGNOFF PASS (`r14_make_signoff`). The tile has been placed with scan within the
 placement target (`r13`, -12.5 ps) and through its clock tree with hold repaired (`r13_r14_tile_clock_tree`);
-it is not routed, so it has no sign-off run, and the RTL is not yet frozen. Every open item is listed in
+it is not routed, since its global routing overflows at the buffer SRAM channel and the end of the hub arm,
+so it has no sign-off run, and the RTL is not yet frozen. Every open item is listed in
 `signoff/pending` with its figure and cause.
 
 ## Targets and results
@@ -54,7 +55,7 @@ checks at both levels, the bank through clock tree, routing, GDS, views and a pa
 `make signoff`, and the tile's placement with scan within its target.
 
 Open: the tile's setup after the clock tree (not repaired, -160.8 ps on placement parasitics), the clock skew
-across levels (82.8 ps against 44.4 ps), the tile's routing, GDS, views and sign-off run, the own checks on the
+across levels (82.8 ps against 44.4 ps), the tile's routing (local global-route overflow), GDS, views and sign-off run, the own checks on the
 final tile netlist, flat timing, the tile part of `make signoff`, and RTL freeze, which waits for the tile's
 routing. `signoff/pending` holds one row for each.
 
