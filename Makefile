@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 8
 OPENROAD ?= openroad
 
 include flow/Makefile.inc
+include flow/eco.mk
 include scripts/checks/checks.mk
 include scripts/scan/scan.mk
 

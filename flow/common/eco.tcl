@@ -1,0 +1,201 @@
+# Timing ECO on a routed level: repair, legalize, route and fill again
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Routed database
+set source $::env(FLOW_ECO_SOURCE)
+read_db $source/6_final.odb
+read_sdc $source/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The kit has one set of extraction rules, so the flow writes one SPEF. We read
+# it for each corner, where the stock final report reads it once without -corner.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source/6_final.spef
+}
+
+set block [ord::get_db_block]
+set summary [open $::env(REPORTS_DIR)/6_eco.txt w]
+
+proc eco_report { channel text } {
+  puts $channel $text
+  utl::report $text
+}
+
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_timing { channel stage } {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    eco_report $channel [format \
+      "%s, %s: setup worst slack %.1f ps, TNS %.1f ps; hold worst slack %.1f ps, TNS %.1f ps" \
+      $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] / 1e-12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] / 1e-12}] \
+      [expr {[sta::worst_slack_scene $scene min] / 1e-12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] / 1e-12}]]
+  }
+  eco_report $channel [format "%s: %d setup and %d hold violating endpoints" $stage \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+eco_report $summary "ECO of [$block getName] from $source/6_final.odb"
+eco_report $summary "Margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps"
+eco_timing $summary Before
+
+# Cells, places and pins before the repair
+remove_fillers
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [eco_net_pins $net]
+}
+
+# Repair, setup then hold
+# On a routed database repair_timing estimates the nets it changes by the
+# incremental global router, so the incremental session opens first. Setup
+# repair goes without rebuffering, which builds its trees from global routes
+# and stopped on the routed bank with RSZ-0074 (a tree that missed a pin).
+global_route -start_incremental
+repair_timing -setup -hold \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -skip_buffering -verbose
+
+# Legalize new and resized cells, every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+source $::env(PROJECT_ROOT)/flow/common/off_blocks.tcl
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    incr added
+  } elseif { [dict get $masters $name] ne [[$inst getMaster] getName] } {
+    incr resized
+  } elseif { [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+    incr moved
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  if { ![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_net_pins $net] } {
+    dict set touched $name $net
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
+eco_report $summary "Cells: $added added, $resized resized, $moved moved, $removed removed"
+eco_report $summary "Nets rerouted: [dict size $touched]"
+
+# Their wires go, and the global router gives them new guides
+foreach net [dict values $touched] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# Detailed route
+# The router can stop at a pin without access point (DRT-1231) on a net that
+# the repair left alone. We destroy that net's wires too and route again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+set attempt 1
+while { 1 } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$route_args } message]
+  set route_log [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if { [llength $pins] == 0 || $attempt >= 3 } {
+    error $message
+  }
+  foreach {- pin} $pins {
+    set net [[$block findITerm $pin] getNet]
+    utl::report "Pin $pin has no access point, net [$net getName] routed again"
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr attempt
+}
+
+# Rerouted nets can break the antenna rules again
+if { [check_antennas] } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+set violations [detailed_route_num_drvs]
+set routed [design_is_routed]
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+if { $violations > 0 || !$routed } {
+  write_db $::env(RESULTS_DIR)/6_eco-failed.odb
+} else {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
+
+# Timing on the new wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(REPORTS_DIR)/6_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(REPORTS_DIR)/6_eco.spef
+}
+eco_timing $summary After
+eco_report $summary "Detailed route: $violations violations, [expr {$routed ? "every net routed" : "nets left unrouted"}]"
+close $summary
+
+if { $violations > 0 || !$routed } {
+  utl::error FLW 930 "ECO routing left $violations violations, routed $routed."
+}

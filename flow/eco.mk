@@ -1,0 +1,33 @@
+# Timing ECO on the routed levels, each into a variant folder of its own
+
+FLOW_ECO_VARIANT ?= eco
+FLOW_BANK_ECO = $(FLOW_BUILD)/sf_bank/$(FLOW_ECO_VARIANT)
+FLOW_TILE_ECO = $(FLOW_BUILD)/sf_tile/$(FLOW_ECO_VARIANT)
+
+flow_eco = $(call flow_orfs,$(1)) FLOW_VARIANT=$(FLOW_ECO_VARIANT) \
+  LOG_DIR=$(2)/logs \
+  OBJECTS_DIR=$(2)/objects \
+  REPORTS_DIR=$(2)/reports \
+  RESULTS_DIR=$(2)/results
+
+flow_eco_run = $(call flow_eco,$(1),$(2)) run \
+  RUN_SCRIPT=$(FLOW_REPO)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+  FLOW_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results
+
+.PHONY: bank-eco tile-eco
+
+# The ECO writes 6_1_fill.odb and .sdc, and the stock final report and GDS
+# steps make 6_final.* from them. Routing that ends with violations writes
+# 6_eco-failed.odb instead and stops the target.
+bank-eco: $(FLOW_BANK_RESULTS)/6_final.odb
+	rm -f $(FLOW_BANK_ECO)/results/6_1_fill.odb $(FLOW_BANK_ECO)/results/6_1_fill.sdc
+	$(call flow_eco_run,sf_bank,$(FLOW_BANK_ECO))
+	cp $(FLOW_BANK_ECO)/results/6_1_fill.sdc $(FLOW_BANK_ECO)/results/6_final.sdc
+	$(call flow_eco,sf_bank,$(FLOW_BANK_ECO)) do-6_report do-gds
+
+tile-eco: $(FLOW_TILE_RESULTS)/6_final.odb
+	rm -f $(FLOW_TILE_ECO)/results/6_1_fill.odb $(FLOW_TILE_ECO)/results/6_1_fill.sdc
+	$(call flow_eco_run,sf_tile,$(FLOW_TILE_ECO)) BANK_VIEWS=$(FLOW_BUILD)/sf_bank/views
+	cp $(FLOW_TILE_ECO)/results/6_1_fill.sdc $(FLOW_TILE_ECO)/results/6_final.sdc
+	$(call flow_eco,sf_tile,$(FLOW_TILE_ECO)) BANK_VIEWS=$(FLOW_BUILD)/sf_bank/views \
+	  ADDITIONAL_GDS=$(FLOW_BUILD)/sf_bank/results/6_final.gds do-6_report do-gds
