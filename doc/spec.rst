@@ -378,9 +378,12 @@ The bank ports are on its west edge. ``u_bank0`` is placed MY, so its ports face
 hub directly. The ports of ``u_bank2`` open onto the header strip, and those of ``u_bank3`` onto the channel
 between the two top banks, and both run down into the hub. Inside the bank the four SRAMs are placed along the
 east edge, opposite the ports, in R0 or MY only, with their pin edges towards the pipeline. The buffer SRAMs form
-two pairs with facing pin edges, placed between the ingress registers and the crossbar. The output stages of
-mesh ports 2 and 3, whose outputs have 440 ps budgets, are drawn to the far end of the arm next to their pins
-after global placement.
+two pairs with facing pin edges, placed between the ingress registers and the crossbar. Their common channel is
+28 um wide and the gap between the pairs 12 um, because the 1,060 pin wires of a facing pair leave through them.
+The output stages of mesh ports 2 and 3, whose outputs have 440 ps budgets, are drawn to the far end of the arm
+after global placement. The two entry registers and the select of each output bit go into the row of that bit's
+pin, so that the output wires run straight to the edge. Port 2 uses every second M4 track of the arm's edge and
+port 3 every M6 track that is clear of the grid's M6 straps.
 
 ==========================================  ==========================  ============================================
 pins                                        edge                        place
@@ -768,8 +771,9 @@ flip-flops stay off the chains.
 
 The flow swaps every other flip-flop for the ``SDFH`` cell of the same drive after the floorplan, and stitches
 the chains after a first global placement, in the order of a Hilbert curve over the cell positions, split evenly
-within each clock tree. ``SDFH`` has only ``QN``, so every stage inverts. The first stitched placements gave
-these lengths.
+within each clock tree. ``SDFH`` has only ``QN``, so every stage inverts. Once the output stages of mesh ports 2
+and 3 are moved to the arm, the runs of their entry registers are stitched again in row order between the same
+neighbours, and the chain report is rewritten to match. The first stitched placements gave these lengths.
 
 =========  =========================================  ===================
 level      chains                                     length

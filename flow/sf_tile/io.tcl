@@ -33,7 +33,8 @@ proc port_names { patterns } {
 # Places the ports in a row along one edge, from start in steps of pitch (um,
 # negative to run left or down). The edge is the line x = edge (side west or
 # east of the pin's wire) or y = edge (side south or north).
-proc place_row { names layer side edge start pitch } {
+# Positions inside a keep-out, a list of {low high} intervals, are skipped.
+proc place_row { names layer side edge start pitch { keep_out {} } } {
   # track offset, track pitch and wire width of each pin layer
   set grids [dict create M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}]
   lassign [dict get $grids $layer] offset track_pitch width
@@ -41,6 +42,10 @@ proc place_row { names layer side edge start pitch } {
   set position $start
   foreach name $names {
     set center [expr {$offset + round(($position - $offset) / $track_pitch) * $track_pitch}]
+    while { [in_keep_out $center $keep_out] } {
+      set position [expr {$position + $pitch}]
+      set center [expr {$offset + round(($position - $offset) / $track_pitch) * $track_pitch}]
+    }
     switch $side {
       west { place_pin -pin_name $name -layer $layer -location [list [expr {$edge + $depth / 2}] $center] -pin_size [list $depth $width] }
       east { place_pin -pin_name $name -layer $layer -location [list [expr {$edge - $depth / 2}] $center] -pin_size [list $depth $width] }
@@ -49,6 +54,16 @@ proc place_row { names layer side edge start pitch } {
     }
     set position [expr {$position + $pitch}]
   }
+}
+
+proc in_keep_out { position keep_out } {
+  foreach interval $keep_out {
+    lassign $interval low high
+    if { $position >= $low && $position <= $high } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Link ingress: data lane on the notch's horizontal edge, header lane and the
@@ -68,11 +83,21 @@ place_row [port_names {mesh1_valid mesh1_ready mesh1_hdr* mesh1_data*}] M5 south
   [expr {$hub_middle + 2}] 0.192
 
 # Mesh ports 2 and 3 on the right edge of the hub arm, one a layer
+# Port 3 takes every free M6 track. A pin level with an M6 strap of the grid
+# could be reached only by a via in the 2 um between the strap's end and the
+# edge, which overflowed in global routing (r13), so those tracks are skipped.
+# The straps are pdn.tcl's: VDD 0.288 um wide at 1.504 um from the core's
+# bottom, VSS 0.384 um above it, every 4.32 um, and a track's pitch of margin.
 set arm_bottom $bank_height
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set strap_keep_out {}
+for { set strap [expr {$core_bottom + 1.504}] } { $strap < $tile_height } { set strap [expr {$strap + 4.32}] } {
+  lappend strap_keep_out [list [expr {$strap - 0.064}] [expr {$strap + 0.672 + 0.064}]]
+}
 place_row [port_names {mesh2_valid mesh2_ready mesh2_hdr* mesh2_data*}] M4 east $tile_width \
   [expr {$arm_bottom + 1}] 0.096
 place_row [port_names {mesh3_valid mesh3_ready mesh3_hdr* mesh3_data*}] M6 east $tile_width \
-  [expr {$arm_bottom + 6.5}] 0.064
+  [expr {$arm_bottom + 3}] 0.064 $strap_keep_out
 
 # APB, sideband, resets and test at the left end of the bottom edge
 set control [port_names {presetn apb_* sb_* rst_core_n test_mode scan_en scan_in* scan_out*}]
