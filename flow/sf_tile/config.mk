@@ -54,6 +54,9 @@ export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report_pre.tcl
 # Output stages of mesh ports 2 and 3 to the end of the hub arm after global placement
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_arm.tcl
 
+# Repair buffers that face their loads across a bank go to the channel first
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/grt_pre.tcl
+
 # No repair at global route: the tree step's setup repair did not end in 45
 # minutes (r13), and the first full pass of the tile goes to GDS without it.
 export SKIP_INCREMENTAL_REPAIR = 1
