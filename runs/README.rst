@@ -178,10 +178,41 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - 0
      - 125.6 x 135.5
      - 21,170
+   * - ``r15``
+     - sf_tile
+     - detailed placement
+     - -0.4
+     - -0.8
+     - -21.0
+     - not routed
+     - not routed
+     - 412.7 x 307.3
+     - 57,951
+   * - ``r15`` tree
+     - sf_tile
+     - clock tree, hold repair only
+     - -155.1
+     - -27,957
+     - -52.0
+     - 3,963 at the 15th iteration (stopped)
+     - not routed
+     - 412.7 x 307.3
+     - 63,301
+   * - ``r15d``
+     - sf_tile
+     - global route from ``r15``'s tree, crossing buffers moved (still iterating)
+     - -155.1 (tree)
+     - -27,957 (tree)
+     - -52.0 (tree)
+     - 4,094 at the 15th iteration
+     - not routed
+     - 412.7 x 307.3
+     - 63,367
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
 SLVT at the tile (``r6``), the placement repair (``r7``), the bank to GDS (``r8``) and the tile's first pass with
 scan and the output-stage trials (``r9``, which also records ``r10``), and the tile placements with the
 select copies and the arm's output stages (``r11`` to ``r13``), and the tile's clock tree with the first
-``make signoff`` from a clean checkout (``r13``, ``r14``).
+``make signoff`` from a clean checkout (``r13``, ``r14``), and the tile's global routing with the output stages
+in their pins' rows and no buffer across a bank (``r15``, ``r15d``, ``r15e``).

@@ -14,10 +14,10 @@ and the four tag and sharer SRAMs in a row against the east edge.
 
 **The design is not signed off.** The bank passes sign-off: `make signoff` from a clean checkout took it to
 GDS and views and ended in SIGNOFF PASS (`r14_make_signoff`). The tile has been placed with scan within the
-placement target (`r13`, -12.5 ps) and through its clock tree with hold repaired (`r13_r14_tile_clock_tree`);
-it is not routed, since its global routing overflows at the buffer SRAM channel and the end of the hub arm,
-so it has no sign-off run, and the RTL is not yet frozen. Every open item is listed in
-`signoff/pending` with its figure and cause.
+placement target (`r15`, -0.4 ps) and through its clock tree with hold repaired. It is not routed: its global
+routing now overflows on about 4,100 edges in three spots of the hub (`r15d`, against 32,780 in `r13`), so it
+has no sign-off run yet, and the RTL is not yet frozen. Every open item is listed in `signoff/pending` with
+its figure and cause.
 
 ## Targets and results
 
@@ -37,10 +37,11 @@ so it has no sign-off run, and the RTL is not yet frozen. Every open item is lis
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
 | bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS (27 checks), and SIGNOFF PASS again on the database of `r8_bank_routed` (28 checks) | `r14_make_signoff`, commit 0270572; `r8_bank_routed` database, commit 3c7601e |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | -12.5 ps with scan (estimate) | `r13` in `runs/r11_r13_tile_placement.rst`, commit c339ad9 |
-| SLVT share | at most 32% | bank 0%, tile 9.2%, tile with banks 4.0% | own check on `r13`'s clock-tree database |
+| tile setup slack after placement, SS | no worse than -44 ps | -0.4 ps with scan (estimate) | `r15` in `runs/r15_tile_routing.rst`, commit 4b82bf2 |
+| SLVT share | at most 32% | bank 0%, tile 9.5%, tile with banks 4.1% | own check on `r15`'s clock-tree database |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,662 or 3,663 and 1 x 24 | scan shift simulation |
-| clk_core at the tile, after the clock tree | 1.125 GHz at SS, 0.63 V, 100 C | -160.8 ps setup, -68.1 ps hold, not routed (estimates) | `r13_r14_tile_clock_tree`, commit db53213 |
+| clk_core at the tile, after the clock tree | 1.125 GHz at SS, 0.63 V, 100 C | -155.1 ps setup, -52.0 ps hold, not routed (estimates) | `r15`, commit 4b82bf2 |
+| tile global routing | no overflow | 4,094 overflowed edges at the 15th congestion iteration | `r15d`, commit 18ca14b |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | not yet | |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
@@ -54,8 +55,8 @@ mutants and coverage at both levels in CI, the constraints of every mode, the UP
 checks at both levels, the bank through clock tree, routing, GDS, views and a passing sign-off run from
 `make signoff`, and the tile's placement with scan within its target.
 
-Open: the tile's setup after the clock tree (not repaired, -160.8 ps on placement parasitics), the clock skew
-across levels (82.8 ps against 44.4 ps), the tile's routing (local global-route overflow), GDS, views and sign-off run, the own checks on the
+Open: the tile's setup after the clock tree (not repaired, -155.1 ps on placement parasitics), the clock skew
+across levels (97.1 ps against 44.4 ps), the tile's routing (4,100 edges of local global-route overflow), GDS, views and sign-off run, the own checks on the
 final tile netlist, flat timing, the tile part of `make signoff`, and RTL freeze, which waits for the tile's
 routing. `signoff/pending` holds one row for each.
 
@@ -99,6 +100,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 |---|---|
 | `make ci` | the CI checks above |
 | `make bank-place`, `make bank-abstract` | the bank to detailed placement, and its placed LEF and Liberty views |
+| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`); setup repair there sizes and swaps but does not rebuffer, since `repair_timing` stopped with RSZ-0074 on the routed bank with rebuffering on, and its detailed route reroutes the whole level (about 27 minutes for the bank at 4 threads) |
 | `make bank-final`, `make bank-views` | the bank to GDS, and its views from the routed database, one corner a session |
 | `make tile-place` | the tile to global placement on the placed bank's views |
 | `make tile-final`, `make tile-views` | the tile to GDS on the routed bank's views, and its own views |
