@@ -83,6 +83,10 @@ Overflowed edges summed over the congestion report of the flow's global route:
      - 23,460
      - 3,963
      - 4,094
+   * - 20
+     -
+     -
+     - 4,611
 
 In ``r15`` the arm's end was nearly clear by the fifth iteration, but horizontal overflow lay over all of
 ``u_bank2``, where the tile has no horizontal layer. It came from 49 nets, each from a repair buffer in the
@@ -95,8 +99,8 @@ loads across a bank a copy of their buffer there (41 moved, 66 copied on ``r15``
 What is left
 ------------
 
-With the crossings gone, ``r15d`` fell to 4,535 overflowed edges by its tenth iteration and then stayed near
-4,100 (4,094 at the fifteenth). Each iteration took three to four minutes. What is left lies in three places,
+With the crossings gone, ``r15d`` fell to 4,535 overflowed edges by its tenth iteration and then stopped
+falling (4,094 at the fifteenth, 4,611 at the twentieth). Each iteration took three to four minutes. What is left lies in three places,
 in 20 um squares of the fifteenth report:
 
 .. list-table::
@@ -118,7 +122,7 @@ in 20 um squares of the fifteenth report:
 ``r15e``, the same database with ten congestion iterations, did not go on to detailed routing: after each
 round of ten with overflow left the router took the non-default rule off a clock net and began ten more
 (GRT-0273), and it was stopped after its third round. ``r15d`` was still in its congestion iterations (the
-nineteenth at 19:19) when this record was written, so the tile has no detailed route, GDS or sign-off run yet.
+twentieth at 19:33) when this record was written, so the tile has no detailed route, GDS or sign-off run yet.
 
 Next changes, each to be judged at global routing:
 
