@@ -1,6 +1,8 @@
 # Gateway tile (sf_tile), the top level
 include = ["signoff/sf_tile.limits.toml", "signoff/sf_tile.sources.toml"]
 design = "designs/sf_tile.json"
+# The tile is read flat with its four banks, about 150,000 cells, so every tool gets four times its time.
+patience = 4
 
 [vars]
 # the flow's results and the routed bank's views (CI's early check gives the placed bank's)

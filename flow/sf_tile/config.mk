@@ -56,6 +56,14 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_arm.tcl
 
 # Repair buffers that face their loads across a bank go to the channel first
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/grt_pre.tcl
+# Ten congestion iterations, then detailed routing with what is left: twenty
+# more took the hub from 4,535 to 4,611 overflowed edges (r15d), and each
+# took four minutes.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The kit has no antenna diode (GRT-0246), and with overflow left the repair's
+# own incremental route dropped the global routes (EST-0005, r16a). Antennas
+# are checked after detailed routing.
+export SKIP_ANTENNA_REPAIR = 1
 
 # No repair at global route: the tree step's setup repair did not end in 45
 # minutes (r13), and the first full pass of the tile goes to GDS without it.

@@ -112,3 +112,38 @@ if { $moved + $copies > 0 } {
   global_connect
   estimate_parasitics -placement
 }
+
+# Clock nets without non-default rules
+#
+# With overflow left after its congestion iterations, the global router takes
+# the rule off one clock net and starts all iterations again (GRT-0273), and
+# r15e ran three such rounds without reaching detailed routing. The tree's
+# wires are short beside the data, so they route at default width and spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::report "Took the non-default rule off $ndr_nets clock nets."
+
+# No incremental route without a change
+#
+# The tile goes on to detailed routing with whatever overflow its congestion
+# iterations leave (GLOBAL_ROUTE_ARGS). The flow then opens and closes an
+# incremental route around power recovery, which the tile does not run. Without
+# -allow_congestion that closing call stopped the run with GRT-0116 (r16a), and
+# with it the routes were gone by the next parasitics estimate (EST-0005). With
+# no repair and no power recovery here nothing changes between the two calls,
+# so both are skipped.
+if { $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER) && [info commands flow_global_route] eq "" } {
+  rename global_route flow_global_route
+  proc global_route { args } {
+    if { [lsearch -exact $args -start_incremental] >= 0 || [lsearch -exact $args -end_incremental] >= 0 } {
+      utl::report "Incremental global route skipped: nothing was changed since global routing."
+      return
+    }
+    flow_global_route {*}$args
+  }
+}
