@@ -379,7 +379,9 @@ hub directly. The ports of ``u_bank2`` open onto the header strip, and those of 
 between the two top banks, and both run down into the hub. Inside the bank the four SRAMs are placed along the
 east edge, opposite the ports, in R0 or MY only, with their pin edges towards the pipeline. The buffer SRAMs form
 two pairs with facing pin edges, placed between the ingress registers and the crossbar. Their common channel is
-28 um wide and the gap between the pairs 12 um, because the 1,060 pin wires of a facing pair leave through them.
+28 um wide, because the 1,060 pin wires of a facing pair leave through it. The gap between the pairs is 30 um.
+Only M6 crosses an SRAM horizontally, so the crossbar's wires between the hub's columns take that gap, and at
+12 um it overflowed in global routing (3,642 overflows against 1,561 at 30 um, runs ``r16a`` and ``r16b``).
 The output stages of mesh ports 2 and 3, whose outputs have 440 ps budgets, are drawn to the far end of the arm
 after global placement. The two entry registers and the select of each output bit go into the row of that bit's
 pin, so that the output wires run straight to the edge. Port 2 uses every second M4 track of the arm's edge and

@@ -64,13 +64,16 @@ set bank_height [expr {double($bank_height) / $dbu}]
 # a common channel where the write data and the read registers sit. A 20 um
 # channel and an 8 um gap between the pairs overflowed in global routing (r13):
 # 1,060 pin wires leave that channel, and the gap is its only way across.
+# Over an SRAM only M6 runs across, so the crossbar's wires between the hub's
+# columns crowded the gap and the right pair even at 12 um (r15d), and the gap
+# is now 30 um.
 set buffers [instances_of fakeram7_64x256]
 if { [llength $buffers] != 4 } {
   utl::error FLW 914 "Expected four fakeram7_64x256 in the tile, found [llength $buffers]."
 }
 lassign [master_size fakeram7_64x256] sram_width sram_height
 set channel 28.0
-set gap 12.0
+set gap 30.0
 set hub_left $bank_width
 set hub_right [expr {2 * $bank_width + 36}]
 set hub_top [expr {$bank_height + 36}]
