@@ -200,14 +200,34 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - 63,301
    * - ``r15d``
      - sf_tile
-     - global route from ``r15``'s tree, crossing buffers moved (still iterating)
+     - global route from ``r15``'s tree, crossing buffers moved; stopped in its 20th congestion iteration
      - -155.1 (tree)
      - -27,957 (tree)
      - -52.0 (tree)
-     - 4,094 at the 15th iteration
+     - 4,094 at the 15th iteration, 4,611 at the 20th
      - not routed
      - 412.7 x 307.3
      - 63,367
+   * - ``r16a``
+     - sf_tile
+     - global route from ``r15``'s tree (clock rules off, 10 iterations); detailed route stopped in its 0th iteration
+     - -155.1 (tree)
+     - -27,957 (tree)
+     - -52.0 (tree)
+     - 4,284 edges at the 10th iteration, total 3,642
+     - 27,851 at half of the 0th iteration
+     - 412.7 x 307.3
+     - 63,367
+   * - ``r16b``
+     - sf_tile
+     - detailed route, 3rd of at most 20 iterations running when recorded
+     - -26.0 (placed)
+     - -259 (placed)
+     - not read
+     - 1,700 edges at the 10th iteration, total 1,561
+     - 86,489, 40,039 and 28,796 after the 0th, 1st and 2nd iterations
+     - 412.7 x 307.3
+     - 56,965 placed, 6,575 hold buffers added at the tree
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -215,4 +235,5 @@ SLVT at the tile (``r6``), the placement repair (``r7``), the bank to GDS (``r8`
 scan and the output-stage trials (``r9``, which also records ``r10``), and the tile placements with the
 select copies and the arm's output stages (``r11`` to ``r13``), and the tile's clock tree with the first
 ``make signoff`` from a clean checkout (``r13``, ``r14``), and the tile's global routing with the output stages
-in their pins' rows and no buffer across a bank (``r15``, ``r15d``, ``r15e``).
+in their pins' rows and no buffer across a bank (``r15``, ``r15d``, ``r15e``), and the tile's global route to its
+end with the buffer SRAM pairs 30 um apart (``r16a``, ``r16b``).

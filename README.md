@@ -14,9 +14,10 @@ and the four tag and sharer SRAMs in a row against the east edge.
 
 **The design is not signed off.** The bank passes sign-off: `make signoff` from a clean checkout took it to
 GDS and views and ended in SIGNOFF PASS (`r14_make_signoff`). The tile has been placed with scan within the
-placement target (`r15`, -0.4 ps) and through its clock tree with hold repaired. It is not routed: its global
-routing now overflows on about 4,100 edges in three spots of the hub (`r15d`, against 32,780 in `r13`), so it
-has no sign-off run yet, and the RTL is not yet frozen. Every open item is listed in `signoff/pending` with
+placement target (`r16b`, -26.0 ps) and through its clock tree with hold repaired. Its global route now ends
+with a total overflow of 1,561, mostly around the buffer SRAMs (`r16b`, against 32,780 overflowed edges in
+`r13`), but detailed routing has not converged, so the tile has no GDS or sign-off run yet, and the RTL is not
+yet frozen. Every open item is listed in `signoff/pending` with
 its figure and cause.
 
 ## Targets and results
@@ -37,11 +38,12 @@ its figure and cause.
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
 | bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS (27 checks), and SIGNOFF PASS again on the database of `r8_bank_routed` (28 checks) | `r14_make_signoff`, commit 0270572; `r8_bank_routed` database, commit 3c7601e |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | -0.4 ps with scan (estimate) | `r15` in `runs/r15_tile_routing.rst`, commit 4b82bf2 |
-| SLVT share | at most 32% | bank 0%, tile 9.5%, tile with banks 4.1% | own check on `r15`'s clock-tree database |
-| scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,662 or 3,663 and 1 x 24 | scan shift simulation |
+| tile setup slack after placement, SS | no worse than -44 ps | -26.0 ps with scan, 13 endpoints (estimate) | `r16b` in `runs/r16_tile_global_route.rst`, commit 22a95fa |
+| SLVT share | at most 32% | bank 0%, tile 9.7%, tile with banks 4.2% | own check on `r16b`'s clock-tree database |
+| scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS on `r16b`'s tree database |
 | clk_core at the tile, after the clock tree | 1.125 GHz at SS, 0.63 V, 100 C | -155.1 ps setup, -52.0 ps hold, not routed (estimates) | `r15`, commit 4b82bf2 |
-| tile global routing | no overflow | 4,094 overflowed edges at the 15th congestion iteration | `r15d`, commit 18ca14b |
+| tile global routing | no overflow | total overflow 1,561 after ten congestion iterations | `r16b`, commit 22a95fa |
+| tile detailed routing | no violations | 28,796 after its 3rd iteration (of at most 20), not finished | `r16b`, commit 22a95fa |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | not yet | |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
@@ -56,7 +58,7 @@ checks at both levels, the bank through clock tree, routing, GDS, views and a pa
 `make signoff`, and the tile's placement with scan within its target.
 
 Open: the tile's setup after the clock tree (not repaired, -155.1 ps on placement parasitics), the clock skew
-across levels (97.1 ps against 44.4 ps), the tile's routing (4,100 edges of local global-route overflow), GDS, views and sign-off run, the own checks on the
+across levels (109.2 ps against 44.4 ps, `r16b`), the tile's routing (global-route overflow of 1,561 around the buffer SRAMs, detailed routing not converged), GDS, views and sign-off run, the own checks on the
 final tile netlist, flat timing, the tile part of `make signoff`, and RTL freeze, which waits for the tile's
 routing. `signoff/pending` holds one row for each.
 
