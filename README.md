@@ -43,7 +43,7 @@ its figure and cause.
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS on `r16b`'s tree database |
 | clk_core at the tile, after the clock tree | 1.125 GHz at SS, 0.63 V, 100 C | -155.1 ps setup, -52.0 ps hold, not routed (estimates) | `r15`, commit 4b82bf2 |
 | tile global routing | no overflow | total overflow 1,561 after ten congestion iterations | `r16b`, commit 22a95fa |
-| tile detailed routing | no violations | 28,796 after its 3rd iteration (of at most 20), not finished | `r16b`, commit 22a95fa |
+| tile detailed routing | no violations | 28,796 after three of at most 20 iterations, not finished | `r16b`, commit 22a95fa |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | not yet | |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
