@@ -71,8 +71,10 @@ export SKIP_ANTENNA_REPAIR = 1
 # minutes (r13), and the first full pass of the tile goes to GDS without it.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The first pass takes the tile to GDS after three detailed-route iterations
-# (0 to 2). Each took 35 to 40 minutes at 12 to 14 threads and the violations
-# fell from 86,489 to 28,796 (r16b), so twenty would take a working day. The
-# layout then carries its violations into sign-off, where they are listed.
-export DETAILED_ROUTE_END_ITERATION ?= 2
+# The first pass takes the tile to GDS after two detailed-route iterations
+# (0 and 1). Each took 35 to 40 minutes at 12 to 14 threads and the violations
+# fell from 86,489 to 28,796 in three (r16b), so twenty would take a working
+# day. A third iteration would put `make signoff` past six hours, the length
+# of one run of the whole sign-off. The layout carries its violations into
+# sign-off, where they are listed.
+export DETAILED_ROUTE_END_ITERATION ?= 1
