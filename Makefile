@@ -111,11 +111,15 @@ FINAL_ARGS = NETLIST=$(FINAL_TILE)/6_final.v BANK_NETLIST=$(FINAL_BANK)/6_final.
   SCAN_BANK_DB=$(FINAL_BANK)/6_final.odb SCAN_TILE_DB=$(FINAL_TILE)/6_final.odb \
   SCAN_BANK_LIB=$(FLOW_BUILD)/sf_bank/views/sf_bank_slow.lib
 
+# The bank's sign-off run goes beside the tile's placement, which keeps two or three threads busy, and the
+# tile's goes alone, so both take 14 threads.
+SIGNOFF_FINAL_CORES ?= 14
+
 signoff-bank: bank-views
-	$(FINAL_ARGS) scripts/signoff_level.sh sf_bank floorplan-check-final-bank scan-sim-bank
+	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) scripts/signoff_level.sh sf_bank floorplan-check-final-bank scan-sim-bank
 
 signoff-tile: handoff
-	$(FINAL_ARGS) scripts/signoff_level.sh sf_tile floorplan-check-final-tile scan-sim-tile xsim-reset-rtl \
+	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) scripts/signoff_level.sh sf_tile floorplan-check-final-tile scan-sim-tile xsim-reset-rtl \
 	  xsim-reset-gates xsim-power clamp-trace slvt-share utilization channels clock-skew flat-timing upf-check
 
 # The bank's sign-off run goes side by side with the tile's flow, and views two at a time.
