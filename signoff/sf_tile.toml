@@ -131,7 +131,7 @@ reason = "the state codes 12 to 14 are never entered: reset gives OFF and every 
 
 [[crossing]]
 scheme = "static"
-from = ["u_apb_regs.bist_fail_held[17]"]
+from = ["u_apb_regs.bist_fail_held"]
 to = ["scan_out"]
 modes = ["func", "banks_off"]
-reason = "the pclk scan chain ends on scan_out[8], which only the tester strobes, in shift mode; in the functional modes the pin is idle"
+reason = "the pclk scan chain ends on scan_out[8], which only the tester strobes, in shift mode; in the functional modes the pin is idle. Chains are stitched by place, so any bit of the register can come last"
