@@ -93,9 +93,23 @@ estimate_parasitics -placement
 # minutes, at -48 ps, without ending (r13), so the tree step repairs hold only
 # there, and setup stays as placement and the tree leave it.
 if { [llength [get_clocks -quiet pclk]] > 0 } {
+  source $::env(PROJECT_ROOT)/flow/common/hold_delay.tcl
   repair_timing_helper -hold
 } else {
   repair_timing_helper
+}
+
+# The repair can end a pass early with endpoints still short, so the log
+# states where hold stands at each corner.
+foreach corner $::env(CORNERS) {
+  set worst inf
+  foreach path [find_timing_paths -path_delay min -scenes $corner] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  utl::report "Hold after repair at $corner: worst slack [format %.1f $worst] ps"
+  if { $worst < 0 } {
+    utl::warn FLW 925 "Hold repair ended at $worst ps at $corner."
+  }
 }
 source $::env(PROJECT_ROOT)/flow/common/clamp_guard.tcl
 detailed_placement
