@@ -570,8 +570,11 @@ clock tree         clock wires estimated on M5 (19 ohm/um), ``BUFx12f`` buffers,
                    tree and the early branches behind the clock gates and at the bank clock pins are delayed
                    by chains of clock buffers to the latest, a bank counting with the insertion delay that its
                    views give, and the ``pclk`` tree is then delayed at its root to the mean insertion of the
-                   ``clk_core`` tree, because both trees carry ``scan_clk`` in test mode
-routing            the bank up to M6 and the tile up to M7, repair at global route, fill and GDS
+                   ``clk_core`` tree, because both trees carry ``scan_clk`` in test mode; at the tile the hold
+                   repair follows chains of ``BUFx2`` ahead of endpoints short of hold whose setup has room
+routing            the bank up to M6 and the tile up to M7, repair at global route, fill and GDS; the tile's
+                   detailed routing stops after two iterations, and the layout carries what is left into
+                   sign-off
 views              Liberty for each corner, each written in a session of its own from the routed database and
                    an SDC without a driving cell, the LEF abstract, and the mean clock arrival at the level's
                    registers beside each Liberty file

@@ -329,6 +329,47 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - 0
      - 125.6 x 135.5
      - SIGNOFF PASS, own checks 2 of 2
+   * - ``r19k``
+     - sf_tile
+     - global route on the placed databases of ``r16b``, ``r18b`` and ``r18c``, without ``grt_pre.tcl``
+     - not read
+     - not read
+     - not read
+     - total 5,735, 11,492 and 5,229 (557, 1,489 and 189 outside gcells of no capacity)
+     - not routed
+     - 412.7 x 307.3
+     - ``r18b``'s placement alone overflows at ``u_bank1``'s corner (1,895)
+   * - ``r19v``
+     - sf_bank
+     - views of ``r19a``'s bank written from its tree database, against its routed views
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 125.6 x 135.5
+     - arcs a median of 47.5 ps longer at SS before routing, up to 109 ps apart; rejected as the tile's views
+   * - ``r19a``
+     - both
+     - ``make signoff`` from a clean clone of commit 138af53 (stopped once during the bank's routing and started
+       again in place with 14 sign-off threads)
+     - bank +1.8; tile -35.4 (placed), -664.3 (routed, SS)
+     - tile -276.4 (placed, 12 endpoints), -232.9 ns (routed, 1,803 endpoints at SS)
+     - bank +6.8; tile -100.9 at FF (routed)
+     - bank 0; tile total 483 after ten congestion iterations
+     - bank 0; tile 26,078 router violations after two iterations, 3,306 DRC markers, 767 LVS shorts
+     - 412.7 x 307.3
+     - bank SIGNOFF PASS, own checks 2 of 2; tile SIGNOFF FAIL (crossings and record failed, seven checks open), own checks 10 of 12
+   * - ``r19h``
+     - sf_tile
+     - the tree step with ``hold_delay.tcl`` ahead of the hold repair, on ``r19a``'s placement
+     - not read
+     - not read
+     - +10.6 at SS and +10.0 at FF after the tree step (estimated wires)
+     - not reached
+     - not routed
+     - 412.7 x 307.3
+     - tree step 24.2 min (``r19a`` 68.6), 4,650 chain buffers and one from the repair
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -340,4 +381,7 @@ in their pins' rows and no buffer across a bank (``r15``, ``r15d``, ``r15e``), a
 end with the buffer SRAM pairs 30 um apart (``r16a``, ``r16b``), and the tile's first full pass with its sign-off
 run, the clock tree study, the clamp trial and the notch row (``r16b``, ``r17a``, ``r17b``, in ``r17_tile_first_pass.rst``),
 and the tile's tree balance, clamp guard and hub congestion with the runs that took them together to global route
-(``r18a`` to ``r18c``, ``r18k0`` to ``r18k2``, ``r18s``, in ``r18_tile_tree_clamps_hub.rst``).
+(``r18a`` to ``r18c``, ``r18k0`` to ``r18k2``, ``r18s``, in ``r18_tile_tree_clamps_hub.rst``), and the cause of
+``r18b``'s global route, the bank's tree-stage views, the first ``make signoff`` that took both levels from a
+clean checkout to their verdicts, and the hold delay step (``r19k``, ``r19v``, ``r19a``, ``r19h``, in
+``r19_make_signoff.rst``).

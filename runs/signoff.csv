@@ -20,3 +20,25 @@ sf_bank,setup_slack_ns,0.0018
 sf_bank,synth_cells,20765
 sf_bank,timed_endpoints,19744
 sf_bank,wire_length_um,186744
+sf_tile,bench_bank_lookups_per_kcycle,500
+sf_tile,bench_cycles,19185
+sf_tile,bench_idle_latency_cycles,10
+sf_tile,bench_rsp_per_kcycle,1000
+sf_tile,bench_window_end_ns,16953
+sf_tile,bench_window_start_ns,15177
+sf_tile,bench_window_victim_sharers_max,2
+sf_tile,bench_window_victim_sharers_min,2
+sf_tile,bench_window_victims,2000
+sf_tile,cell_area_um2,9482.44
+sf_tile,core_area_um2,126242
+sf_tile,die_area_um2,126796
+sf_tile,excepted_endpoints,196
+sf_tile,exceptions,26
+sf_tile,hold_slack_ns,-0.101019
+sf_tile,max_delays_ns,0.888
+sf_tile,period_ns,0.888
+sf_tile,power_mw,198.838
+sf_tile,setup_slack_ns,-0.664267
+sf_tile,synth_cells,52267
+sf_tile,timed_endpoints,66168
+sf_tile,wire_length_um,1.15351e+06

@@ -9,26 +9,27 @@ tile parks and unparks them through a power sequencer.
 
 ![Routed bank](doc/images/sf_bank_routed.png)
 
-The routed bank (run `r8_bank_routed`): the pipeline, queue and walker against the west edge with its ports,
+The routed bank (run `r19a`, `make signoff`): the pipeline, queue and walker against the west edge with its ports,
 and the four tag and sharer SRAMs in a row against the east edge.
 
-**The design is not signed off.** The bank passes sign-off: `make signoff` from a clean checkout took it to
-GDS and views and ended in SIGNOFF PASS (`r14_make_signoff`). The tile has had its first full pass: `r16b` was
-routed in three detailed-route iterations and taken to GDS and views, and its whole sign-off run leaves routing,
-DRC, LVS shorts, slack, clocks, electrical limits and IR drop open. Most of them lie in the congested hub around
-the buffer SRAMs or follow from the tile's clock tree, and the IR drop peaks on the rail at the notch's edge
-(`runs/r17_tile_first_pass.rst`). The flow now balances the tile's clock tree at its leaves and bank branches,
-keeps repair buffers from the bank outputs ahead of their clamps and buffers `scan_clk` at its port; these
-changes have been run from synthesis through the clock tree (`r18b`, `runs/r18_tile_tree_clamps_hub.rst`), not
-yet through `make signoff`. The tile's own skew check still misses there (58.3 ps), and its global route came
-out far worse than `r16b`'s (total overflow 7,754 against 1,561), for a cause not yet found.
+**The design is not signed off.** `make signoff` has built both levels from a clean checkout (`r19a`, commit
+138af53, `runs/r19_make_signoff.rst`). The bank passed again: `sf_bank: SIGNOFF PASS; own checks 2 of 2 passed`.
+The tile went through its whole flow to GDS and views with the balanced clock tree, the clamp guard, the scan
+clock's port buffer and the hub's cut straps: global route ended at a total overflow of 483 (`r16b` 1,561) and
+detailed routing at 26,078 violations after its two iterations. Its verdict line reads
+`sf_tile: SIGNOFF FAIL; own checks 10 of 12 passed (failed: xsim-reset-gates flat-timing)`. Sign-off failed on a
+crossing entry that named the wrong bit of a register (commit e6e91d8 mends it) and on the pending row of the
+tile's record, which the run then wrote, and it leaves routing, DRC, LVS shorts, slack, clocks, electrical
+limits and IR drop open. The four-state reset simulation of the gate netlists misses, for a cause not yet read.
+The run took 4 h 53 min after a restart in its first 21 minutes. The tree step's new hold delay took 44 minutes
+off that step on the same placement (`r19h`), and has not yet been through a whole run.
 The RTL is frozen from commit 909f969 on (see the specification, section Verification).
 Every open item is listed in `signoff/pending` with its figure and cause.
 
 ![Routed tile, first pass](doc/images/sf_tile_routed.png)
 
-The routed tile of `r16b`: the four banks, the buffer SRAMs between them, and the router's 28,796 remaining
-violations (white) over the hub.
+The routed tile of `r19a`: the four banks, the buffer SRAMs between them, and the router's 26,078 remaining
+violations (white) over the hub and at the arm's end.
 
 ## Targets and results
 
@@ -42,20 +43,20 @@ violations (white) over the hub.
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, commit 3c7601e |
 | tile logic cells (synthesized, buffers and banks aside) | 17,000 planned, at most 51,000 | 45,703 | `signoff --only size`, commit efecda2 |
 | bank cells (placed, taps aside) | 25,000 planned, at most 50,000 | 21,170 | `r14_make_signoff` |
-| bank utilization | 52% | 54.5% (routed, fill aside) | `r14_make_signoff` |
+| bank utilization | 52% | 54.5% (routed, fill aside) | `r19a`, and `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1 | 125.6 x 135.5 um | `r8_bank_routed` |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r14_make_signoff` |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r19a` (`make signoff`), commit 138af53; the same in `r14_make_signoff` |
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
-| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS (27 checks), and SIGNOFF PASS again on the database of `r8_bank_routed` (28 checks) | `r14_make_signoff`, commit 0270572; `r8_bank_routed` database, commit 3c7601e |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS (26 checks; lock not applicable in a clone outside the project folder), own checks 2 of 2 | `r19a` (`make signoff`), commit 138af53; SIGNOFF PASS also in `r14_make_signoff` (27 checks) and on the database of `r8_bank_routed` (28 checks) |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | -26.0 ps with scan, 13 endpoints (estimate) | `r16b` in `runs/r16_tile_global_route.rst`, commit 22a95fa |
-| SLVT share | at most 32% | bank 0%, tile 9.7%, tile with banks 4.2% | own check on `r16b`'s clock-tree database |
-| scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS on `r16b`'s tree database |
-| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -717.1 ps setup at SS, -99.8 ps hold at FF | `r16b` sign-off run, in `runs/r17_tile_first_pass.rst` |
-| tile global routing | no overflow | total overflow 1,561 after ten congestion iterations | `r16b`, commit 22a95fa |
-| tile detailed routing | no violations | 28,796 after three iterations (the flow's setting); 4,065 DRC markers, 867 LVS shorts | `r16b` sign-off run |
-| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 12.1%, VSS 50.3% (both on the rail at the notch's edge), VDD 2.5% at the median cell, VDD_SF 3.37% | `r16b` sign-off run |
-| port register skew at the tile | at most 44.4 ps | 124.3 ps at SS; 36.5 ps with the balanced tree before hold repair (own check, estimate) | `r16b` sign-off run; `r18t`, commit 4830c8d |
+| tile setup slack after placement, SS | no worse than -44 ps | -35.4 ps with scan, 12 endpoints (estimate) | `r19a` (`make signoff`), commit 138af53 |
+| SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
+| scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
+| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run |
+| tile global routing | no overflow | total overflow 483 after ten congestion iterations | `r19a` |
+| tile detailed routing | no violations | 26,078 after two iterations (the flow's setting); 3,306 DRC markers, 767 LVS shorts | `r19a` sign-off run |
+| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% | `r19a` sign-off run |
+| port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF; 38.9 ps on the tree database (own check, estimate) | `r19a` sign-off run and own check |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
 and placed slack on estimated wires, so they are estimates.
@@ -66,14 +67,14 @@ Closed: the interface and the specification, two Murphi models (`make model`) wh
 cases, the whole RTL at full size, a self-checking tile testbench of twelve runs with its reference model,
 mutants and coverage at both levels in CI, the constraints of every mode, the UPF, scan insertion and chain
 checks at both levels, the bank through clock tree, routing, GDS, views and a passing sign-off run from
-`make signoff`, the tile's placement with scan within its target, the tile's first pass to GDS and views
-with a whole sign-off run, and RTL freeze.
+`make signoff`, the tile's placement with scan within its target, `make signoff` from a clean checkout through
+both levels with the tile's figures recorded in `runs/signoff.csv` (`r19a`), the clamp trace on the final
+netlist, and RTL freeze.
 
-Open: the tile's routing in the hub (28,796 router violations after three iterations, from a global-route
-overflow of 1,561 around the buffer SRAMs), its setup after the clock tree (not repaired) and after routing
-(-717.1 ps), the clock skew across levels (124.3 ps at the tile's ports in `r16b`, 36.5 ps estimated on the
-balanced tree of `r18t`), IR drop on the rail at the notch's edge, the clamps on a final netlist of the new flow,
-flat timing, and the tile part of `make signoff`. `signoff/pending` holds one row for each.
+Open: the tile's routing in the hub and at `u_bank1`'s corner into the arm (26,078 router violations after two
+iterations), its setup after the clock tree (not repaired) and after routing (-664.3 ps), hold after routing
+(-100.9 ps at FF), the port register skew (49.3 ps at SS against 44.4 ps) and clock slew, IR drop (VDD 8.33%,
+VSS 10.71%), the reset simulation of the gate netlists, and flat timing. `signoff/pending` holds one row for each.
 
 ## Layout of the repository
 
@@ -120,7 +121,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 | `make tile-place` | the tile to global placement on the placed bank's views |
 | `make tile-final`, `make tile-views` | the tile to GDS on the routed bank's views, and its own views |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | both levels to GDS, `signoff run` and the own checks at each level, one verdict line each; the bank's sign-off runs beside the tile's flow, the own checks beside each sign-off run, and the command fails unless both levels pass (`FLOW_CORES=14` for the tile's routing when nothing else runs) |
+| `make signoff` | both levels to GDS, `signoff run` and the own checks at each level, one verdict line each; the bank's sign-off runs beside the tile's flow, the own checks beside each sign-off run, and the command fails unless both levels pass (`FLOW_CORES=14` for the tile's routing when nothing else runs; each sign-off run takes 14 threads, `SIGNOFF_FINAL_CORES`) |
 | `make flat-timing` | the tile with both levels' routed netlists and parasitics, every mode and corner |
 | `make floorplan-check-tile` | the tile's floorplan check, after `tile-place` |
 | `make model` | both Murphi models and their seeded faults |
