@@ -115,7 +115,8 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 | `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`); setup repair there sizes and swaps but does not rebuffer, since `repair_timing` stopped with RSZ-0074 on the routed bank with rebuffering on, and its detailed route reroutes the whole level (about 27 minutes for the bank at 4 threads) |
 | `make bank-final`, `make bank-views` | the bank to GDS, and its views from the routed database, one corner a session |
 | `make tile-place` | the tile to global placement on the placed bank's views |
-| `make tile-final`, `make tile-views` | the tile to GDS on the routed bank's views, and its own views |
+| `make tile-placed` | the tile to detailed placement on the placed bank's views, beside the bank's tree and routing |
+| `make tile-final`, `make tile-views` | the tile's tree, routing and GDS on the routed bank's views (after `tile-placed`, whose bank LEF must equal the routed one), and its own views |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make signoff` | both levels to GDS, `signoff run` and the own checks at each level, one verdict line each; the bank's sign-off runs beside the tile's flow, the own checks beside each sign-off run, and the command fails unless both levels pass (`FLOW_CORES=14` for the tile's routing when nothing else runs; each sign-off run takes 14 threads, `SIGNOFF_FINAL_CORES`) |
 | `make flat-timing` | the tile with both levels' routed netlists and parasitics, every mode and corner |
