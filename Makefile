@@ -116,26 +116,33 @@ integration-tables:
 	  $(OPENROAD) -no_init -threads 2 -exit scripts/integration_tables.tcl
 
 # Flat timing of the tile with both levels' routed netlists and parasitics
+STA ?= sta
 FLAT_LOGS = build/checks/flat
+FLAT_THREADS ?= 4
+FLAT_STA = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl
 
 flat-timing:
 	mkdir -p $(FLAT_LOGS)
 	status=0; \
 	for mode in func banks_off shift; do \
 	  for corner in slow fast; do \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(OPENROAD) -no_init -threads 4 -exit scripts/flat_timing.tcl \
-	      > $(FLAT_LOGS)/$$mode.$$corner.log 2>&1 || status=1; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_STA) > $(FLAT_LOGS)/$$mode.$$corner.log 2>&1 || status=1; \
 	    grep -h "^flat timing" $(FLAT_LOGS)/$$mode.$$corner.log || { echo "flat timing $$mode $$corner: FAIL, no verdict"; status=1; }; \
 	  done; \
 	done; \
 	exit $$status
 
-# The check must fail where no path can meet timing.
+# The check must fail on shift mode at FF, whose setup passes, once the last net of its worst setup path
+# carries 100 ps more than that path's slack, and on u_bank1's clock net without the bank's part of its wire.
 flat-timing-test:
 	mkdir -p $(FLAT_LOGS)
-	! FLAT_MODE=func FLAT_CORNER=slow FLAT_EXTRA=tests/cases/flat_timing_tight.tcl \
-	  $(OPENROAD) -no_init -threads 4 -exit scripts/flat_timing.tcl > $(FLAT_LOGS)/tight.log 2>&1
-	grep "^flat timing func slow: FAIL" $(FLAT_LOGS)/tight.log
+	! FLAT_MODE=shift FLAT_CORNER=fast FLAT_EXTRA=tests/cases/flat_timing_net_delay.tcl \
+	  $(FLAT_STA) > $(FLAT_LOGS)/net_delay.log 2>&1
+	grep "^planted delay .* setup slack +" $(FLAT_LOGS)/net_delay.log
+	grep "^flat timing shift fast: FAIL, setup -" $(FLAT_LOGS)/net_delay.log
+	! FLAT_MODE=func FLAT_CORNER=slow FLAT_EXTRA=tests/cases/flat_timing_edge_net.tcl \
+	  $(FLAT_STA) > $(FLAT_LOGS)/edge_net.log 2>&1
+	grep "^flat timing func slow: FAIL, drivers lacking parasitics: 1 " $(FLAT_LOGS)/edge_net.log
 
 # Sign-off from a clean checkout: both levels to GDS and views, the sign-off runs,
 # the own checks on the final databases, and one verdict line for each level.

@@ -1,7 +1,5 @@
 # Flat timing of the tile with its four banks, one mode and one corner a session
-# (openroad -exit -no_init scripts/flat_timing.tcl, with FLAT_MODE and FLAT_CORNER).
-# Both levels' routed netlists are linked into one design, and each bank copy
-# gets the bank's parasitics under its instance name.
+# (sta -no_init -no_splash -exit scripts/flat_timing.tcl, with FLAT_MODE and FLAT_CORNER)
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set mode $::env(FLAT_MODE)
@@ -16,10 +14,12 @@ proc fail { text } {
   exit 1
 }
 
-set inputs [list $flow/sf_tile/results/6_final.v $flow/sf_bank/results/6_final.v \
-  $flow/sf_tile/results/6_final.spef $flow/sf_bank/results/6_final.spef \
-  $root/constraints/sf_tile/$mode.sdc]
-foreach file $inputs {
+set tile_netlist $flow/sf_tile/results/6_final.v
+set bank_netlist $flow/sf_bank/results/6_final.v
+set tile_spef $flow/sf_tile/results/6_final.spef
+set bank_spef $flow/sf_bank/results/6_final.spef
+set sdc $root/constraints/sf_tile/$mode.sdc
+foreach file [list $tile_netlist $bank_netlist $tile_spef $bank_spef $sdc] {
   if { ![file exists $file] } {
     fail "missing $file"
   }
@@ -41,24 +41,24 @@ foreach lib $libs {
   read_liberty $lib
 }
 
-# OpenROAD links only with the layouts of the cells and SRAMs read
-set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram7_64x256 fakeram_256x128} {
-  read_lef $lef_dir/$lef.lef
+# hierarchical link, each bank an instance of the bank's own netlist
+read_verilog $bank_netlist
+read_verilog $tile_netlist
+if { ![link_design -no_black_boxes sf_tile] } {
+  fail "sf_tile does not link"
 }
 
-read_verilog $flow/sf_bank/results/6_final.v
-read_verilog $flow/sf_tile/results/6_final.v
-link_design -hier sf_tile
-
-read_spef $flow/sf_tile/results/6_final.spef
+# parasitics
+# The tile's SPEF goes first. A bank's SPEF read under its instance adds the bank's part of every port
+# net to the network that the tile's SPEF made for that net, so the net from the tile's driver to the
+# cells inside the bank is one network. A tile SPEF read after the banks would replace those networks.
+read_spef $tile_spef
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-  read_spef -path $bank $flow/sf_bank/results/6_final.spef
+  read_spef -path $bank $bank_spef
 }
 
 set ::clock_tree_built 1
-source $root/constraints/sf_tile/$mode.sdc
+source $sdc
 # The bank SRAMs have a typical view only, like the buffer SRAMs.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
@@ -67,7 +67,48 @@ if { [info exists ::env(FLAT_EXTRA)] } {
   source $::env(FLAT_EXTRA)
 }
 
-report_parasitic_annotation
+# annotation
+# Dummy loads of the clock trees and unused inputs drive no pin, so they need no parasitics. Every other
+# driver must have one network that reaches each of its loads.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts $annotation
+set section ""
+set idle 0
+set misses {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if { [string match "Found * partially unannotated drivers." $name] } {
+    set section partial
+  } elseif { [string match "Found * unannotated drivers." $name] } {
+    set section bare
+  } elseif { $name ne "" && $section eq "partial" && ![string match "  *" $line] } {
+    # The loads that a partial network misses follow its driver, indented by one more space.
+    lappend misses "$name in part"
+  } elseif { $name ne "" && $section eq "bare" } {
+    set loads 0
+    set pin [sta::find_pin $name]
+    if { $pin ne "NULL" } {
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while { [$edges has_next] } {
+          if { [[$edges next] role] eq "wire" } {
+            incr loads
+          }
+        }
+        $edges finish
+      }
+    }
+    if { $pin ne "NULL" && $loads == 0 } {
+      incr idle
+    } else {
+      lappend misses $name
+    }
+  }
+}
+puts "parasitics: [llength $misses] drivers with loads lack them in full or in part, $idle drivers without loads"
+if { [llength $misses] } {
+  fail "drivers lacking parasitics: [llength $misses] ([join [lrange $misses 0 4] {, }])"
+}
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
