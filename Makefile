@@ -162,8 +162,9 @@ SIGNOFF_FINAL_CORES ?= 14
 signoff-bank: bank-views
 	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) scripts/signoff_level.sh sf_bank floorplan-check-final-bank scan-sim-bank
 
+# The hand-off IR drop reads both levels' sign-off power runs, so it waits for the tile's run, which ends last.
 signoff-tile: handoff
-	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) scripts/signoff_level.sh sf_tile floorplan-check-final-tile scan-sim-tile xsim-reset-rtl \
+	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) AFTER_SIGNOFF=ir-handoff scripts/signoff_level.sh sf_tile floorplan-check-final-tile scan-sim-tile xsim-reset-rtl \
 	  xsim-reset-gates xsim-power clamp-trace slvt-share utilization channels clock-skew flat-timing upf-final \
 	  handoff-check
 

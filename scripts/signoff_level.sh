@@ -24,9 +24,19 @@ for target in "$@"; do
 done
 
 wait $signoff_pid
+
+# Checks that read the sign-off runs' own results (AFTER_SIGNOFF) start once the run has ended.
+for target in ${AFTER_SIGNOFF:-}; do
+  if make --no-print-directory "$target" > build/signoff/$level.$target.log 2>&1; then
+    passed=$((passed + 1))
+  else
+    failed+=("$target")
+  fi
+done
+checks=$(($# + $(echo ${AFTER_SIGNOFF:-} | wc -w)))
 verdict=$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" build/signoff/$level.log | tail -1 | awk '{print $1, $2}')
 [ -n "$verdict" ] || verdict="SIGNOFF ERROR (no verdict line)"
 
-line="$level: $verdict; own checks $passed of $# passed"
+line="$level: $verdict; own checks $passed of $checks passed"
 [ ${#failed[@]} -eq 0 ] || line="$line (failed: ${failed[*]})"
 echo "$line" | tee build/signoff/$level.verdict

@@ -29,10 +29,11 @@ expect_miss = $(CHECKS_ROOT)/scripts/checks/expect_miss.sh
 .PHONY: xsim-reset-rtl-bad xsim-reset-gates-bad xsim-power-bad xsim-power-bypass-bad xsim-power-open-bad \
   clamp-trace-bad slvt-share-bad utilization-bad channels-bad clock-skew-bad
 
-checks: xsim-reset-rtl xsim-reset-gates xsim-power clamp-trace slvt-share utilization channels clock-skew upf-final
+checks: xsim-reset-rtl xsim-reset-gates xsim-power clamp-trace slvt-share utilization channels clock-skew upf-final \
+  ir-handoff
 
 checks-bad: xsim-reset-rtl-bad xsim-reset-gates-bad xsim-power-bad clamp-trace-bad slvt-share-bad utilization-bad \
-  channels-bad clock-skew-bad upf-final-bad
+  channels-bad clock-skew-bad upf-final-bad ir-handoff-bad
 
 # four-state simulations
 xsim-reset-rtl:
@@ -147,3 +148,30 @@ clock-skew-bad:
 	  $(checks_openroad) $(CHECKS_ROOT)/scripts/checks/clock_skew.tcl
 	SKEW_LEVEL=sf_tile SKEW_ODB=$(TILE_CTS_ODB) SKEW_RESULT=$(checks_bad)/clock-skew/bank.txt SKEW_BANK_LIB=$(BANK_LIB) \
 	  $(expect_miss) clock-skew $(checks_openroad) $(CHECKS_ROOT)/scripts/checks/clock_skew.tcl
+
+# Hand-off IR drop of both rails at 1.25 times peak power, from the routed databases (BANK_ODB, TILE_ODB)
+# and the power of each level's sign-off run, which must have ended before this starts.
+SIGNOFF_BUILD ?= $(CHECKS_ROOT)/build/signoff
+IR_BANK_POWER ?= $(SIGNOFF_BUILD)/sf_bank/power/instances.tsv
+IR_TILE_POWER ?= $(SIGNOFF_BUILD)/sf_tile/power/instances.tsv
+IR_SOURCES ?= $(CHECKS_ROOT)/signoff/sf_tile.sources.toml
+ir_handoff = $(checks_openroad) $(CHECKS_ROOT)/scripts/checks/ir_handoff.tcl
+ir_bank = IR_LEVEL=sf_bank IR_ODB=$(BANK_ODB) IR_POWER=$(IR_BANK_POWER) IR_OUT=$(1)
+ir_tile = IR_LEVEL=sf_tile IR_ODB=$(TILE_ODB) IR_POWER=$(IR_TILE_POWER) IR_SOURCES=$(2) IR_OUT=$(1)
+
+.PHONY: ir-handoff ir-handoff-bad
+
+ir-handoff:
+	rm -rf $(CHECKS_BUILD)/ir-handoff
+	mkdir -p $(CHECKS_BUILD)/ir-handoff
+	$(call ir_bank,$(CHECKS_BUILD)/ir-handoff) $(ir_handoff)
+	$(call ir_tile,$(CHECKS_BUILD)/ir-handoff,$(IR_SOURCES)) $(ir_handoff)
+
+# One bump is left on each supply net of the tile.
+ir-handoff-bad:
+	rm -rf $(checks_bad)/ir-handoff
+	mkdir -p $(checks_bad)/ir-handoff
+	$(CHECKS_ROOT)/tests/cases/ir_handoff_few_bumps.py $(IR_SOURCES) $(checks_bad)/ir-handoff/few_bumps.toml
+	$(call ir_bank,$(checks_bad)/ir-handoff) $(ir_handoff)
+	$(call ir_tile,$(checks_bad)/ir-handoff,$(checks_bad)/ir-handoff/few_bumps.toml) \
+	  $(expect_miss) ir-handoff $(ir_handoff)

@@ -125,6 +125,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 | `make upf-check` | reads the UPF in OpenROAD and checks it against the synthesized netlist |
 | `make upf-final` | reads each level's UPF against its final netlist and checks every clamp that the tile's UPF names |
 | `make handoff-check` | reads each level's LEF and Liberty from `build/handoff` in a fresh session and compares pins and port timing with the routed database at each corner |
+| `make ir-handoff` | the static IR drop of both levels added, on each rail at 1.25 times the peak workload's power, from the routed databases and both sign-off power runs (after them, in `make signoff`) |
 | `make integration-tables RUN=name` | the generated tables of the integration notes (`doc/integration_pins.rst`) from the routed tile |
 | `make images` | the pictures in `doc/images/`, reduced from the flow's pictures |
 
