@@ -97,10 +97,11 @@ handoff-check: handoff
 	done; \
 	exit $$status
 
-# The check must fail on a Liberty file without one pin and on a LEF with one pin off its edge.
+# The check must fail on a Liberty file without one pin, on a LEF with one pin off its edge, on Liberty
+# files whose supplies are plain pins and on Liberty files with the late clock-to-output arcs alone.
 handoff-check-test: handoff
 	mkdir -p $(HANDOFF_CHECK)
-	for fault in liberty_pin lef_pin; do \
+	for fault in liberty_pin lef_pin liberty_supply liberty_early; do \
 	  tests/cases/handoff_bad_views.py $(HANDOFF)/sf_bank sf_bank $$fault $(HANDOFF_CHECK)/$$fault/sf_bank || exit 1; \
 	  ! HANDOFF_LEVEL=sf_bank HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_CHECK)/$$fault/sf_bank \
 	    HANDOFF_RESULTS=$(FLOW_BUILD)/sf_bank/results HANDOFF_SCRATCH=$(HANDOFF_CHECK)/$$fault \
@@ -108,6 +109,8 @@ handoff-check-test: handoff
 	done
 	grep "^handoff sf_bank slow pins: MISS.*msg_valid is not in the Liberty" $(HANDOFF_CHECK)/liberty_pin.log
 	grep "^handoff sf_bank slow edges: MISS.*msg_valid at .* is off the edge" $(HANDOFF_CHECK)/lef_pin.log
+	grep "^handoff sf_bank slow supplies: MISS.*VDD is a plain input pin" $(HANDOFF_CHECK)/liberty_supply.log
+	grep "^handoff sf_bank slow timing: MISS.*output hold [1-9][0-9]* of" $(HANDOFF_CHECK)/liberty_early.log
 
 # Tables of the integration notes from the tile's routed database (make integration-tables RUN=name)
 integration-tables:

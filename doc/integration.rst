@@ -41,13 +41,30 @@ The IR results of both rails are in the sign-off folders (``build/signoff/sf_til
 ``build/signoff/sf_bank/ir``), one voltage map and one report for each net. The constraints of the other
 modes are in ``constraints/sf_tile``.
 
+Each Liberty file is written by OpenROAD's ``write_timing_model`` in a session of its own corner, and
+``scripts/liberty_views.py`` then completes it from figures measured in the same session. The supply pins are
+``pg_pin`` groups with the corner's voltage (VDD and VSS, and VDD_SF at the tile), and every signal pin is related
+to VDD and VSS, the primary supplies of the level's own domain (``PD_TILE`` at the tile). The delays of the views
+(clock to output, input to output and the tile's clock tree paths) are written for the chip to derate the
+instance by its global 5%, as it derates any cell. A clock-to-output arc whose path passes an SRAM also carries
+the SRAM's extra 5% beyond that. The setup and hold constraints of the inputs already carry the level's own
+derate (5% on cells and wires, 10% on the SRAMs), because a derate of cell delays does not reach a timing check
+in OpenSTA. The chip must therefore not derate the instance's checks again (``set_timing_derate -cell_check``).
+Each clock-to-output arc comes twice, once with the late arrival and once with the early one, and a timer takes
+the larger for setup and the smaller for hold. The early arc is labelled ``sdf_cond : "early"``, because OpenSTA
+merges two timing groups of the same pins and role unless their ``sdf_cond`` differ. No SDF file uses the label.
+The tile reads the bank's views in the same way, in its flow and in sign-off: its constraints derate cell and
+wire delays by 5% and leave the checks alone.
+
 The hand-off check (``scripts/handoff_check.tcl``) reads each level's LEF and Liberty from the hand-off folder in
 a fresh OpenROAD process, with the kit's technology and cell LEFs. It checks that every LEF pin is in the Liberty
-with the same direction and bus width, that every pin shape lies on the outline or on an edge of the notch and
-where the routed database has it, and it places the level in a small wrapper and times its ``clk_core`` ports.
-The port slacks of the model are then compared with those of the routed database, read in an OpenROAD process of
-its own with its parasitics at the same corner. A difference above 5 ps fails. Its results on ``r19a`` are in
-section What the views leave out.
+with the same direction and bus width, that the supplies are ``pg_pin`` groups with a voltage and that every
+signal pin is related to the primary supplies that the level's UPF gives its own domain. It checks that every
+pin shape lies on the outline or on an edge of the notch and where the routed database has it. It then places
+the level in a small wrapper, derates the instance with the level's own global derates and times its
+``clk_core`` ports. The port slacks of the views are compared with those of the routed database, read in an
+OpenROAD process of its own with its parasitics at the same corner. A difference above 5 ps fails. Its results
+are in section What the views leave out.
 
 Outline and pins
 ----------------
@@ -251,38 +268,38 @@ synchronizers and lags ``clk_core`` by up to three ``pclk`` cycles.
 What the views leave out
 ------------------------
 
-The hand-off check was run on ``r19a``'s hand-off folder at each corner. The pins of both levels agree with
-their Liberty files in name, direction and bus width, and every pin shape lies on its edge where the routed
-database has it. Three findings need care at the chip level.
+The hand-off check was run on ``r19a``'s routed databases with views written again by the current abstract
+step, at SS and FF for both levels (``r19a``'s own hand-off folder failed on supplies and timing at every
+corner, because its Liberty files had no ``pg_pin`` groups, no derate and one clock-to-output table). The pins,
+supplies and pin edges of both levels pass. The timing compares the port slacks of the views, derated as a
+user derates them, with those of the routed level.
 
-* The Liberty files carry the supply pins (VDD, VSS and at the tile VDD_SF) as plain signal inputs with no
-  ``pg_pin`` groups, so a tool that reads them must be told to treat those pins as supplies.
-* The timing models are written without the 5% derate of the level's own constraints, so every port figure
-  is optimistic by about 5% of its path. They also carry one clock-to-output table for both early and late
-  delays, so the minimum output delay is the maximum one and the hold time at the receiver is optimistic by
-  up to 267 ps at the tile. With the derate taken out of the routed timing, the input figures agree exactly
-  and the output setup figures within 7.6 ps, while the output hold figures still differ by up to 224 ps at
-  the tile and 22 ps at the bank (SS).
-* The tile's clock tree enters its Liberty files as minimum and maximum clock tree paths. OpenSTA adds them
-  only to a propagated clock. With an ideal clock the model's arcs are off by the insertion delay.
+.. table:: Hand-off check on ``r19a``'s databases, largest difference of view minus routed port slack (ps)
 
-.. table:: Hand-off check on ``r19a``, largest difference of view minus routed port slack (ps)
+   ===========  =======  ===========  ==========  ============  ===========  =======
+   level        corner   input setup  input hold  output setup  output hold  result
+   ===========  =======  ===========  ==========  ============  ===========  =======
+   ``sf_bank``  slow     -0.0         -0.0        +1.9          -1.5         pass
+   ``sf_bank``  fast     -0.0         +0.0        +1.6          -1.3         pass
+   ``sf_tile``  slow     +0.0         +0.0        +8.0          -7.3         miss
+   ``sf_tile``  fast     -0.0         -0.0        +10.3         -9.0         miss
+   ===========  =======  ===========  ==========  ============  ===========  =======
 
-   ===========  =======  ===========  ==========  ============  ===========
-   level        corner   input setup  input hold  output setup  output hold
-   ===========  =======  ===========  ==========  ============  ===========
-   ``sf_bank``  slow     +18.0        +15.4       +18.1         +38.0
-   ``sf_bank``  typical  +13.9        +11.6       +13.2         +26.9
-   ``sf_bank``  fast     +11.6        +9.7        +10.4         +20.3
-   ``sf_tile``  slow     +59.6        +56.5       +59.3         +267.2
-   ``sf_tile``  typical  +49.4        +44.0       +46.4         +197.0
-   ``sf_tile``  fast     +44.0        +37.1       +40.1         +157.0
-   ===========  =======  ===========  ==========  ============  ===========
+A positive figure means that the view promises more slack than the routed level has. The tile misses on a few outputs with long port wires inside the tile (10 of 3,548 port slacks at
+SS and 21 at FF, ``mesh1_valid`` the largest with about 20 fF of wire), because the model lumps that wire at its
+driver. Its inputs agree exactly.
 
-A positive figure means that the view promises more slack than the routed level has. Every port of both
-levels differs by more than the check's 5 ps, so the check fails on ``r19a`` at every corner. Until the views
-carry the derate and separate early and late arcs, the chip's timing must derate the model's arcs itself and
-must not rely on the model for hold at the receiving end of the mesh and link outputs.
+These limits of the timing views remain:
+
+* An input-to-output arc keeps the late delay alone, which is optimistic for hold at the receiver. The tile has
+  317 of them, from the APB address, select, enable and write inputs to ``apb_prdata`` and ``apb_pslverr``,
+  and from ``test_mode`` to ``sb_park_ack`` and ``sb_sf_pwr_en``. The check times only ``clk_core`` paths,
+  which use none of them.
+* The views are checked at the constraints' load of 5 fF on every output. ``write_timing_model`` takes the
+  load dependence from the driving cell's own table with the port wire lumped at the driver, so the arcs
+  drift from the routed delay at other loads, most on outputs with long port wires.
+* The arcs of ``pclk`` and ``scan_clk`` are written in the same way as those of ``clk_core``, but the check
+  times only ``clk_core``.
 
 The abstracts and models also leave these out:
 
@@ -292,14 +309,12 @@ The abstracts and models also leave these out:
 * The Liberty files have no power figures that match the workload and no noise or signal-integrity data.
   Power and IR figures come from the sign-off analysis only.
 * Both SRAM types have typical-only Liberty views (``fakeram7_64x256`` and ``fakeram_256x128``), used at every
-  corner. Timing through an SRAM takes twice the cell derate (10%) in the level's own constraints, but the
-  views are written without any derate, so SRAM paths at SS and FF are estimates.
+  corner, so SRAM paths at SS and FF are estimates even with the 10% derate that the views carry for them.
 * The SPEF comes from one extraction corner and is used with every Liberty corner.
-* The files ``LEVEL_CORNER.insertion`` beside the views give the mean late clock arrival at the level's
-  registers for the tile's own clock tree step. For the bank they are 164.6 ps at SS, 105.3 ps at FF and
-  126.7 ps at TT. For the tile they read 5,422.8 ps at SS, far above the clock tree paths of the same
-  Liberty file, and must not be used as the tile's insertion delay. The clock tree paths above are the
-  figures to use.
+* The files ``LEVEL_CORNER.insertion`` beside the views give the mean late ``clk_core`` arrival at the level's
+  registers for the tile's own clock tree step, and ``make handoff`` does not copy them. For the bank they
+  are 164.6 ps at SS, 105.3 ps at FF and 126.7 ps at TT. For the tile they read 775.0 ps at SS. The tile's
+  clock tree paths in its Liberty files are the figures for the chip's clock tree.
 * The UPF names the clamps by their RTL hierarchy (``u_bank_port0/u_clamp_data/g_bit[0]/u_and``). The flat
   netlist names the same cells ``u_bank_port0.u_clamp_data.g_bit[0].u_and``.
 * ``func.sdc`` sources the sign-off library for ``at_mean_arrival``. The written SDC (``sf_tile.sdc``) does not

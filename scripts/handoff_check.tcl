@@ -243,6 +243,7 @@ set directions [dict create INPUT input OUTPUT output INOUT bidirectional]
 set lef_pins [dict create]
 set pin_misses {}
 set supply_misses {}
+set lef_signals 0
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   dict set lef_pins $name [$mterm getIoType]
@@ -258,6 +259,7 @@ foreach mterm [$master getMTerms] {
     }
     continue
   }
+  incr lef_signals
   if { $lib_pin eq "" } {
     lappend pin_misses "$name is not in the Liberty"
     continue
@@ -296,9 +298,76 @@ foreach {match bus type} [regexp -all -inline {bus\("?([^")]+)"?\) \{\s*bus_type
   }
 }
 result pins [llength $pin_misses] \
-  "[dict size $lef_pins] LEF pins against $lib_bits Liberty pins, $buses buses[expr {[llength $pin_misses] ? ": [join [lrange $pin_misses 0 9] {; }]" : {}}]"
+  "$lef_signals LEF signal pins against $lib_bits Liberty pins, $buses buses[expr {[llength $pin_misses] ? ": [join [lrange $pin_misses 0 9] {; }]" : {}}]"
+
+# supplies: each pg_pin with its type and voltage, and every signal pin on the
+# primary supplies of the level's own domain in its UPF
+set upf $root/upf/$level.upf
+if { ![file exists $upf] } {
+  fail "missing $upf"
+}
+set upf_text [read [set channel [open $upf]]]
+close $channel
+if { ![regexp {create_power_domain (\S+) -elements \{\.\}} $upf_text -> domain]
+     || ![regexp "set_domain_supply_net $domain -primary_power_net (\\S+) -primary_ground_net (\\S+)" $upf_text -> power ground] } {
+  fail "no primary supplies of the level's own domain in $upf"
+}
+set voltages [dict create]
+foreach {match supply voltage} [regexp -all -inline {voltage_map \(\s*"?([^",)]+)"?\s*,\s*([-0-9.]+)\s*\)} $text] {
+  dict set voltages $supply $voltage
+}
+set pg_pins [dict create]
+foreach {match pin body} [regexp -all -inline {pg_pin\("?([^")]+)"?\) \{([^\}]*)\}} $text] {
+  set voltage_name ""
+  set pg_type ""
+  regexp {voltage_name : "?([^";]+)"?;} $body -> voltage_name
+  regexp {pg_type : "?([^";]+)"?;} $body -> pg_type
+  dict set pg_pins $pin [list $voltage_name $pg_type]
+}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  set type [$mterm getSigType]
+  if { $type ni {POWER GROUND} || ![dict exists $pg_pins $name] } {
+    continue
+  }
+  lassign [dict get $pg_pins $name] voltage_name pg_type
+  set expected [dict get {POWER primary_power GROUND primary_ground} $type]
+  if { $pg_type ne $expected } {
+    lappend supply_misses "$name is a $type pin in the LEF and of pg_type '$pg_type' in the Liberty"
+  }
+  if { ![dict exists $voltages $voltage_name] } {
+    lappend supply_misses "$name has no voltage_map for its voltage_name '$voltage_name'"
+  }
+}
+set related [dict create]
+set starts [regexp -all -indices -inline {\n\s*(?:pin|bus|pg_pin)\("?[^")]+"?\) \{} $text]
+lappend starts [list [string length $text] [string length $text]]
+for {set index 0} {$index < [llength $starts] - 1} {incr index} {
+  set block [string range $text [lindex $starts $index 0] [expr {[lindex $starts $index+1 0] - 1}]]
+  if { [regexp {^\s*pin\("?([^")]+)"?\)} $block -> pin] } {
+    set pin_power ""
+    set pin_ground ""
+    regexp {related_power_pin : "?([^";]+)"?;} $block -> pin_power
+    regexp {related_ground_pin : "?([^";]+)"?;} $block -> pin_ground
+    dict set related $pin [list $pin_power $pin_ground]
+  }
+}
+set unrelated {}
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if { [$mterm getSigType] in {POWER GROUND} || ![dict exists $related $name] } {
+    continue
+  }
+  lassign [dict get $related $name] pin_power pin_ground
+  if { $pin_power ne $power || $pin_ground ne $ground } {
+    lappend unrelated "$name on '$pin_power' and '$pin_ground'"
+  }
+}
+if { [llength $unrelated] > 0 } {
+  lappend supply_misses "[llength $unrelated] signal pins are not on $power and $ground ($domain in the UPF): [join [lrange $unrelated 0 4] {, }]"
+}
 result supplies [llength $supply_misses] \
-  "[expr {[llength $supply_misses] ? [join $supply_misses {; }] : "every supply pin is a pg_pin of the Liberty"}]"
+  "[expr {[llength $supply_misses] ? [join $supply_misses {; }] : "[dict size $pg_pins] pg_pins with their voltages, every signal pin on $power and $ground of $domain"}]"
 
 # pin shapes: on the outline or a cut-out edge, and where the routed database has them
 lassign $outline die_left die_bottom die_right die_top dbu
@@ -406,6 +475,19 @@ $inst setPlacementStatus FIRM
 # OpenSTA adds to the arcs only for a propagated clock.
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_propagated_clock [get_clocks clk_core]
+
+# The views carry their delays without derate and their setup and hold margins
+# with it, so the instance takes the level's own derates as any cell would.
+set derates {}
+set channel [open $results/6_final.sdc]
+foreach line [split [read $channel] \n] {
+  if { [regexp {^set_timing_derate(?: -(?:early|late|cell_delay|net_delay|rise|fall|clock|data))+ [0-9.]+$} $line] } {
+    eval $line
+    lappend derates [lrange $line 1 end]
+  }
+}
+close $channel
+puts "Derates of the views' instance: [join $derates {, }]"
 lassign [boundary_constraints $period $load] inputs outputs
 report_checks -path_delay max -from $inputs -format end -group_path_count 5
 report_checks -path_delay max -to $outputs -format end -group_path_count 5

@@ -4,7 +4,9 @@
     handoff_bad_views.py VIEWS_DIR LEVEL FAULT BAD_DIR
 
 Faults: liberty_pin (one pin group taken out of every Liberty file), lef_pin (one pin's shapes
-moved 5 um into the block, off its edge). The pin is the first single-bit port of PINS below."""
+moved 5 um into the block, off its edge), liberty_supply (every Liberty file as write_timing_model
+leaves it, with its supplies as plain input pins and no related supplies), liberty_early (every
+clock-to-output arc with its late table alone). The pin is the first single-bit port of PINS below."""
 
 import pathlib
 import re
@@ -68,6 +70,42 @@ def moved_pin(text):
     return text[:block.start()] + moved + text[block.end():]
 
 
+def without_supplies(text):
+    text = re.sub(r'pg_pin\("([^"]+)"\) \{\n(\s*)voltage_name : "[^"]*";\n\s*pg_type : \w+;\n',
+                  r'pin("\1") {\n\2direction : input;\n\2capacitance : 0.0000;\n', text)
+    return re.sub(r"\n\s*(voltage_map \(.*\);|related_(power|ground)_pin : .*;)(?=\n)", "", text)
+
+
+def late_arcs_only(text):
+    out = []
+    skip_depth = None
+    depth = 0
+    seen = set()
+    lines = text.split("\n")
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        if skip_depth is None and re.match(r'pin\(".*"\) \{$', stripped):
+            seen = set()
+        if skip_depth is None and stripped == "timing() {":
+            related = re.search(r'related_pin : "([^"]*)"', lines[index + 1])
+            kind = re.search(r"timing_type : (\w+);", lines[index + 2])
+            if related and kind and kind.group(1) in ("rising_edge", "falling_edge"):
+                key = (related.group(1), kind.group(1))
+                if key in seen:
+                    skip_depth = depth
+                seen.add(key)
+        if stripped.endswith("{"):
+            depth += 1
+        elif stripped == "}":
+            depth -= 1
+            if skip_depth is not None and depth == skip_depth:
+                skip_depth = None
+                continue
+        if skip_depth is None:
+            out.append(line)
+    return "\n".join(out)
+
+
 if fault == "liberty_pin":
     shutil.copy(lef, bad / lef.name)
     for lib in libs:
@@ -76,6 +114,15 @@ elif fault == "lef_pin":
     (bad / lef.name).write_text(moved_pin(lef.read_text()))
     for lib in libs:
         shutil.copy(lib, bad / lib.name)
+elif fault in ("liberty_supply", "liberty_early"):
+    change = without_supplies if fault == "liberty_supply" else late_arcs_only
+    shutil.copy(lef, bad / lef.name)
+    for lib in libs:
+        text = lib.read_text()
+        changed = change(text)
+        if changed == text:
+            sys.exit(f"{fault}: nothing to change in {lib}")
+        (bad / lib.name).write_text(changed)
 else:
     sys.exit(f"unknown fault {fault}")
-print(f"{fault}: {pin} in {bad}")
+print(f"{fault}: {pin if fault in ('liberty_pin', 'lef_pin') else 'every Liberty file'} in {bad}")
