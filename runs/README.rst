@@ -482,6 +482,48 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - not routed
      - 412.7 x 318.9
      - rejected; taps under the blockage stopped detailed placement
+   * - ``r24``
+     - sf_tile
+     - ``r22``'s detailed routing again from its global route, no iteration cap; stopped in its eleventh
+       iteration
+     - not read
+     - not read
+     - not read
+     - 988 (``r22``'s global route)
+     - 76,078, 36,398, 21,639, 3,440, 1,391, 1,119, 985, 918, 899 and 876 router violations after iterations 0
+       to 9
+     - 412.7 x 318.9
+     - 3 h 20 min of routing at 10 threads
+   * - ``r25a``
+     - sf_tile
+     - the buffer SRAM block 12 um west of the hub's middle, to the tree step
+     - -77.8 (placed, ``scan_out[4]``), -100.6 after the tree step (estimates)
+     - -0.51 ns (placed, 24 endpoints), -2.7 ns after the tree step (325 endpoints)
+     - +14.0 at SS, +10.0 at FF after the tree step (estimated wires)
+     - 91 placed, 203 after the tree step (probe)
+     - not routed
+     - 412.7 x 318.9
+     - bank clock pins at 487.2 to 493.7 ps with the banks' insertion
+   * - ``r25b``
+     - sf_tile
+     - the block 18.9 um lower, to placement
+     - -50.5 (placed, estimate)
+     - -0.78 ns (placed, 25 endpoints)
+     - not run
+     - 600 placed (probe)
+     - not routed
+     - 412.7 x 318.9
+     - not taken
+   * - ``r25c``
+     - sf_tile
+     - the block 20 um west (committed), to the tree step, global route and detailed routing
+     - -17.8 (placed, ``scan_out[4]``), -54.6 after the tree step (estimates)
+     - -0.02 ns (placed, 1 endpoint), -1.3 ns after the tree step (211 endpoints)
+     - +15.1 at SS, +10.0 at FF after the tree step (estimated wires)
+     - 50 placed (probe), 207 after the tree step (flow)
+     - detailed routing running when recorded
+     - 412.7 x 318.9
+     - bank clock pins at 509.9 to 525.8 ps with the banks' insertion; tree step 23.3 min at 4 threads
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -498,4 +540,6 @@ and the tile's tree balance, clamp guard and hub congestion with the runs that t
 clean checkout to their verdicts, and the hold delay step (``r19k``, ``r19v``, ``r19a``, ``r19h``, in
 ``r19_make_signoff.rst``), and the measurement of ``r19a``'s wire (``r20``, in ``r20_tile_wire_demand.rst``), and
 the tile's floorplan revision with the grid, repair, reset-simulation and clock studies beside it (``r20i``,
-``r20r``, ``r20x``, ``r20k``, ``r21a`` to ``r21c``, ``r22k``, ``r22``, ``r23``, in ``r21_tile_floorplan_revision.rst``).
+``r20r``, ``r20x``, ``r20k``, ``r21a`` to ``r21c``, ``r22k``, ``r22``, ``r23``, in ``r21_tile_floorplan_revision.rst``), and
+the revision's detailed routing with the buffer SRAM block moved west (``r24``, ``r25a`` to ``r25c``, in
+``r24_r25_tile_route_and_block.rst``).

@@ -79,8 +79,15 @@ set hub_middle [expr {($hub_left + $hub_right) / 2}]
 # between the east pair took 93% of its tracks (r19a, r20). Against u_bank2's
 # lower edge the block stood between the hub's west side and the arm, and global
 # route left 3,851 of overflow over it against 562 here (r21a, r21b).
-set left_x [expr {$hub_middle - $sram_width}]
-set right_x $hub_middle
+# The block stands 20 um west of the hub's middle. The hub's east column
+# carries the crossbar's selects, whose outputs to mesh ports 2 and 3 climb it
+# into the arm, and u_bank1's ports, and every write data bit crosses the block
+# to the east pins. Centred, that column overflowed at both of its upper
+# corners. Placed, global route left 557 centred, 91 at 12 um west and 50 at
+# 20 um (r22, r25a, r25c); 18.9 um lower it left 600 (r25b).
+set block_west 20
+set left_x [expr {$hub_middle - $sram_width - $block_west}]
+set right_x [expr {$hub_middle - $block_west}]
 set top_y [expr {floor(($bank_height - $sram_height) / 0.27) * 0.27}]
 set bottom_y [expr {$top_y - $sram_height}]
 set places [list [list $left_x $top_y R0] [list $right_x $top_y MY] \

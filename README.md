@@ -9,9 +9,9 @@ tile parks and unparks them through a power sequencer.
 
 ![Placed tile](doc/images/sf_tile_placed.png)
 
-The placed tile of run `r22`, on the revised floorplan: the link layer's notch at the top left, the four banks,
-the buffer SRAMs as one block in the hub with its top level with the arm's floor, and the output stages of mesh
-ports 2 and 3 at the end of the hub arm on the right.
+The placed tile of run `r25c`, on the committed floorplan: the link layer's notch at the top left, the four
+banks, the buffer SRAMs as one block west of the hub's middle with its top level with the arm's floor, and the
+output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 
 ## Targets and results
 
@@ -32,14 +32,14 @@ ports 2 and 3 at the end of the hub arm on the right.
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
 | bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r19a` (`make signoff`), commit 138af53 |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | -30.2 ps, 17 endpoints (estimate) | `r22`, commit 580a918 |
-| tile setup slack after the tree step, SS | at least 0 | -70.3 ps, 262 endpoints, -1.1 ns (estimate) | `r22` |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 538.8 to 543.6 ps at the bank pins with the banks' insertion (estimate) | `r22` tree step |
+| tile setup slack after placement, SS | no worse than -44 ps | -17.8 ps, 1 endpoint (estimate) | `r25c`, the committed floorplan |
+| tile setup slack after the tree step, SS | at least 0 | -54.6 ps, 211 endpoints, -1.3 ns (estimate) | `r25c` |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 509.9 to 525.8 ps at the bank pins with the banks' insertion (estimate) | `r25c` tree step |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
-| tile global routing | no overflow | 988 after the tree step on the revised floorplan (476 at `u_bank1`'s corner, 435 at an SRAM pin edge); 483 in `r19a` with the old floorplan | `r22`; `r19a` |
-| tile detailed routing | no violations | 1,391 after five iterations on the revised floorplan (76,078, 36,398, 21,639 and 3,440 after the first four), still running; `r19a`: 26,078 after two iterations (its cap), 3,306 DRC markers, 767 LVS shorts | `r22`; `r19a` sign-off run |
+| tile global routing | no overflow | 207 after the tree step with the buffer SRAM block 20 um west (78 of the report's 99 gcell overflows at the lower SRAM's east pin edge); 988 with the block centred; 483 in `r19a` with the old floorplan | `r25c`; `r22`; `r19a` |
+| tile detailed routing | no violations | 876 after ten iterations with the block centred (1,391 after five), stopped; `r19a`: 26,078 after two iterations (its cap), 3,306 DRC markers, 767 LVS shorts | `r24`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% with the old grid; VDD 1.60%, VSS 1.43%, VDD_SF 1.75% with the new grid on `r19a`'s tree database (estimates) | `r19a` sign-off run; `r20i` |
 | port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
 
@@ -58,16 +58,20 @@ its top level with the arm's floor, the mesh 2 and 3 pins spread over the arm's 
 0.45. The grid and bumps were redesigned at the causes of the IR drop, the banks get their clock through a
 trunk of their own, and the tree step repairs setup on its worst endpoints. The revision was reviewed (rows 22 to
 29 of `doc/design_review.rst`). No `make signoff` has run on it yet. Run `r22` took it through placement, the
-tree step and global route, and into detailed routing, which had 1,391 violations left after five iterations
-and was converging (76,078, 36,398, 21,639, 3,440 and 1,391; `r19a` had 26,078 after its two, and `r16b` stalled near
-29,000). It had not finished when this was written (`runs/r21_tile_floorplan_revision.rst`), and the tile's
-routing stays open until a run ends with none.
+tree step and global route, and `r24` took its detailed routing on to 876 violations after ten iterations, where
+it converged too slowly to end and was stopped. The overflow behind it came from the hub's east column, which
+carried the crossbar's outputs into the arm and the write data to the east SRAM pins, so the buffer SRAM block
+now stands 20 um west of the hub's middle: global route after the tree step fell from 988 to 207 (`r25c`,
+`runs/r24_r25_tile_route_and_block.rst`). The tile's routing stays open until a run ends with no violation and
+no overflow.
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
 gate netlists of both levels, and the UPF names every clamp and is read against the final netlists. The hand-off
-views are checked against the routed databases (`make handoff-check`), and they miss (no supply pins in the
-Liberty, port timing optimistic by up to 59.6 ps). The integration notes are in `doc/integration.rst`.
+views now carry their supplies, setup and hold margins with the levels' derates and early clock-to-output
+arcs. Checked against `r19a`'s routed databases (`make handoff-check`) the bank's views pass and the tile's miss
+by up to 10.3 ps on outputs. Flat timing now reads each net across a bank's edge whole, and the hand-off IR drop
+of both levels added is an own check (`make ir-handoff`). The integration notes are in `doc/integration.rst`.
 Every open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen from commit 909f969
 on (see the specification, section Verification).
 
