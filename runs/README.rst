@@ -520,8 +520,8 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - -17.8 (placed, ``scan_out[4]``), -54.6 after the tree step (estimates)
      - -0.02 ns (placed, 1 endpoint), -1.3 ns after the tree step (211 endpoints)
      - +15.1 at SS, +10.0 at FF after the tree step (estimated wires)
-     - 50 placed (probe), 207 after the tree step (flow)
-     - detailed routing running when recorded
+     - 50 placed (probe), 207 after the tree step (flow), 38 with 30 congestion iterations (probe)
+     - 59,480 router violations after iteration 0 (``r22``: 76,078); stopped in iteration 1
      - 412.7 x 318.9
      - bank clock pins at 509.9 to 525.8 ps with the banks' insertion; tree step 23.3 min at 4 threads
 

@@ -96,7 +96,16 @@ at x 283 um). The tree step of ``r25c`` put the bank clock pins at 509.9 to 525.
 The committed floorplan takes ``r25c``'s block, 20 um west of the hub's middle (``macro_place.tcl``). Lowering
 the block cleared the SRAM edge but crowded the corner further, so it was not taken. In ``r25c`` the remaining
 overflow lies along the lower-right SRAM's east pin edge (x 210 um, y 40 to 90 um, 78 of the report's 99
-gcell overflows) and 14 at the corner.
+gcell overflows) and 14 at the corner. The nets there cross the block from west to east on M6: the request
+headers from the ingress, which stands at the hub's west side below the link pins, to ``u_bank_port1``'s
+registers beside ``u_bank1``'s ports (x 281 um), and the write data to the east SRAMs through buffers just outside
+the block's east edge (x 222 um). Fewer M6 straps over the block, or the block lower with the west shift kept,
+would give that traffic more room; neither was run.
+
+With 30 congestion iterations in place of ten, global route on ``r25c``'s tree database (probe, 3 threads, 46 min)
+left 38, 29 of it on M6 and 24 in the 20 um square at the lower SRAM's east edge, at the cost of more detours
+(M2 at 47.2% of its tracks against 44.4%). So more iterations alone do not reach zero, and the flow keeps
+``-allow_congestion`` until the crossing traffic has room.
 
 Detailed routing
 ----------------
@@ -151,8 +160,8 @@ Detailed routing
 
 ``r24`` was stopped in its eleventh iteration, 3 h 20 min after it started, since it had no chance to end within
 the working time and its floorplan had been replaced. The router writes its marker file only when it ends, so
-the remaining markers were not read. ``r25c``'s detailed routing was started on its own global route and is
-recorded in the runs table as far as it went.
+the remaining markers were not read. ``r25c``'s detailed routing, on its own global route at 7 threads, left
+59,480 violations after its first iteration (``r22`` and ``r24``: 76,078) and was stopped with the working time.
 
 What was not run or checked
 ---------------------------
