@@ -99,8 +99,11 @@ overflow lies along the lower-right SRAM's east pin edge (x 210 um, y 40 to 90 u
 gcell overflows) and 14 at the corner. The nets there cross the block from west to east on M6: the request
 headers from the ingress, which stands at the hub's west side below the link pins, to ``u_bank_port1``'s
 registers beside ``u_bank1``'s ports (x 281 um), and the write data to the east SRAMs through buffers just outside
-the block's east edge (x 222 um). Fewer M6 straps over the block, or the block lower with the west shift kept,
-would give that traffic more room; neither was run.
+the block's east edge (x 222 um). Taking the seven M6 strap pairs over the block out of ``r25c``'s tree database
+changed the probe's figure from 83 to 82, so M6's share over the block is not what binds. Lowering the block with
+the west shift kept, which would open a band above it for that traffic, was not run. The probe reads less
+overflow than the flow's own step on the same database (83 against 207; 953 against 988 for ``r22``), so only
+figures of one kind are compared here.
 
 With 30 congestion iterations in place of ten, global route on ``r25c``'s tree database (probe, 3 threads, 46 min)
 left 38, 29 of it on M6 and 24 in the 20 um square at the lower SRAM's east edge, at the cost of more detours
