@@ -521,7 +521,8 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - -0.02 ns (placed, 1 endpoint), -1.3 ns after the tree step (211 endpoints)
      - +15.1 at SS, +10.0 at FF after the tree step (estimated wires)
      - 50 placed (probe), 207 after the tree step (flow), 38 with 30 congestion iterations (probe)
-     - 59,480 router violations after iteration 0 (``r22``: 76,078); stopped in iteration 1
+     - 59,480 and 18,394 router violations after iterations 0 and 1 (``r22``: 76,078 and 36,398); stopped in
+       iteration 2
      - 412.7 x 318.9
      - bank clock pins at 509.9 to 525.8 ps with the banks' insertion; tree step 23.3 min at 4 threads
 

@@ -164,7 +164,8 @@ Detailed routing
 ``r24`` was stopped in its eleventh iteration, 3 h 20 min after it started, since it had no chance to end within
 the working time and its floorplan had been replaced. The router writes its marker file only when it ends, so
 the remaining markers were not read. ``r25c``'s detailed routing, on its own global route at 7 threads, left
-59,480 violations after its first iteration (``r22`` and ``r24``: 76,078) and was stopped with the working time.
+59,480 violations after its first iteration and 18,394 after its second (``r22`` and ``r24``: 76,078 and
+36,398), and was stopped in its third with the working time.
 
 What was not run or checked
 ---------------------------

@@ -39,7 +39,7 @@ output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
 | tile global routing | no overflow | 207 after the tree step with the buffer SRAM block 20 um west (38 with 30 congestion iterations, probe) (78 of the report's 99 gcell overflows at the lower SRAM's east pin edge); 988 with the block centred; 483 in `r19a` with the old floorplan | `r25c`; `r22`; `r19a` |
-| tile detailed routing | no violations | 876 after ten iterations with the block centred (1,391 after five), stopped; 59,480 after the first iteration with the block 20 um west (76,078 centred), stopped; `r19a`: 26,078 after two iterations (its cap), 3,306 DRC markers, 767 LVS shorts | `r24`; `r25c`; `r19a` sign-off run |
+| tile detailed routing | no violations | 876 after ten iterations with the block centred (1,391 after five), stopped; 59,480 and 18,394 after the first two iterations with the block 20 um west (76,078 and 36,398 centred), stopped; `r19a`: 26,078 after two iterations (its cap), 3,306 DRC markers, 767 LVS shorts | `r24`; `r25c`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% with the old grid; VDD 1.60%, VSS 1.43%, VDD_SF 1.75% with the new grid on `r19a`'s tree database (estimates) | `r19a` sign-off run; `r20i` |
 | port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
 
