@@ -306,11 +306,11 @@ dict for {tree members} $trees {
   foreach member $members {
     lassign $member index inst branch
     lassign [expr {$branch eq "" ? [list $index 0] : [dict get $centre $branch]}] major minor
-    lappend keyed [list $major $minor $index $inst]
+    lappend keyed [list $major $minor $index $inst $branch]
   }
   # Tcl's sort is stable: the last key sorted is the first in rank
   set keyed [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]]
-  set members [lmap member $keyed {list [lindex $member 2] [lindex $member 3]}]
+  set members [lmap member $keyed {lrange $member 2 4}]
   utl::report "Scan: clock tree $tree, [dict size $sums] gated branches each in one run."
   set own [lsearch -all -index 4 $chains $tree]
   if { [llength $own] == 0 } {
@@ -339,7 +339,9 @@ dict for {tree members} $trees {
   foreach item $ordered {
     set position [lindex $item 1]
     lassign [lindex $chains $position] index output head start tree from length
-    set piece [lmap member [lrange $members $first [expr {$first + $share($position) - 1}]] {lindex $member 1}]
+    set slice [lrange $members $first [expr {$first + $share($position) - 1}]]
+    set piece [lmap member $slice {lindex $member 1}]
+    set branches [lmap member $slice {lindex $member 2}]
     incr first $share($position)
 
     # the nearer end of the piece takes the chain's entry
@@ -348,19 +350,41 @@ dict for {tree members} $trees {
     set backward [expr {[scan_distance $start [scan_center [lindex $piece end]]] + [scan_distance [scan_center [lindex $piece 0]] $end]}]
     if { $backward < $forward } {
       set piece [lreverse $piece]
+      set branches [lreverse $branches]
     }
 
-    # The port needs a net of its own, so the last flop is one whose output reaches no port.
-    for { set last [expr {[llength $piece] - 1}] } { $last >= 0 } { incr last -1 } {
-      set net [[[lindex $piece $last] findITerm QN] getNet]
-      if { $net eq "NULL" || [llength [$net getBTerms]] == 0 } {
-        break
+    # The chain ends on the member nearest its scan output, and the members beyond it
+    # follow in reverse, because the port's output delay leaves that wire little of the
+    # cycle. That flop must drive no port, since the port needs a net of its own, and a
+    # gated run is folded only where it stays whole.
+    set last -1
+    set nearest 0
+    set tail [lindex $branches end]
+    for { set k 0 } { $k < [llength $piece] } { incr k } {
+      set flop [lindex $piece $k]
+      set net [[$flop findITerm QN] getNet]
+      if { $net ne "NULL" && [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      # The output stages of mesh ports 2 and 3 move to the end of the hub arm after
+      # this step (place_arm.tcl), far from the scan outputs.
+      if { [regexp {^u_crossbar\.g_port\\?\[[23]\\?\]\.u_output\.} [$flop getName]] } {
+        continue
+      }
+      set branch [lindex $branches $k]
+      if { $k > 0 && $branch ne "" && $branch eq [lindex $branches $k-1] && $branch ne $tail } {
+        continue
+      }
+      set distance [scan_distance [scan_center $flop] $end]
+      if { $last < 0 || $distance < $nearest } {
+        set last $k
+        set nearest $distance
       }
     }
     if { $last < 0 } {
-      utl::error FLW 958 "Every flop of chain $index drives a port."
+      utl::error FLW 958 "No flop of chain $index can end it: each drives a port, lies inside a gated run or is a mesh output stage."
     }
-    set piece [concat [lreplace $piece $last $last] [list [lindex $piece $last]]]
+    set piece [concat [lrange $piece 0 $last-1] [lreverse [lrange $piece $last end]]]
 
     # stitch
     set previous $head

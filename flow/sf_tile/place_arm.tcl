@@ -12,7 +12,7 @@
 # every output wire needed a jog of up to 34 um in the last few micrometres,
 # and that corner overflowed in global routing. Cells that serve many bits
 # (select copies, clock gates, pointers) go to the mean place of the cells they
-# connect to. The scan chains are stitched afterwards, on these places.
+# connect to. The scan chains were stitched before, so no chain ends on these.
 
 source $::env(PROJECT_ROOT)/flow/common/supplies.tcl
 
