@@ -379,20 +379,26 @@ hub directly. The ports of ``u_bank2`` open onto the header strip, and those of 
 between the two top banks, and both run down into the hub. Inside the bank the four SRAMs are placed along the
 east edge, opposite the ports, in R0 or MY only, with their pin edges towards the pipeline.
 
-The buffer SRAMs form one block of two by two, 20 um west of the middle of the hub's width, with its top level
-with the arm's floor (``u_bank1``'s top edge). The left column is placed R0 and the right one MY, so the pins of each
-column face the hub beside it. An SRAM has its 523 signal pins on M4 along the whole 46.8 um of its pin edge,
-and it blocks M1 to M4. The crossbar's east-west traffic therefore runs below the block or in the band level
-with the arm above it, which leads straight from the pocket under the header strip into the arm. In the first
-floorplans the SRAMs stood as two facing pairs in the middle of the hub, and the crossbar's traffic between the
-hub's columns squeezed through the 30 um gaps between them, the east one at 93% of its tracks (run ``r20``).
-Against ``u_bank2``'s lower edge the same block stood between the hub's west part and the arm, and global
-routing left 3,851 of overflow over it, against 562 with the block level with the arm's floor (runs ``r21a``
-and ``r21b``). Centred in the hub's width, the block left the east column 47.5 um wide, and global routing
-overflowed at both of that column's upper corners, where the selects' outputs to mesh ports 2 and 3 turn into the
-arm and the write data, which every SRAM takes, comes down to the east pins. Moved west, the block leaves the east
-column 67.5 um and the west one 27.5 um, and the placed tile's global route fell from 557 to 50 of overflow (runs
-``r22`` and ``r25c``).
+The buffer SRAMs stand in two rows of two, 20 um west of the middle of the hub's width, with the upper row's top
+level with the arm's floor (``u_bank1``'s top edge) and a 16.2 um gap between the rows. The left column is placed
+R0 and MX and the right one MY and R180, so the pins of each column face the hub beside it and the lower row is
+mirrored about the x axis. An SRAM has its 523 signal pins on M4 along the whole 46.8 um of its pin edge, the 256
+read data pins in the lowest 12.3 um of an unmirrored edge, and it blocks M1 to M4. The mirrored lower row puts the
+read data pins of all four SRAMs next to the gap, and the read return's AND-OR selects are placed there, between
+the pins of the two columns.
+
+The crossbar's east-west traffic runs below the block or in the band level with the arm above it, which leads
+straight from the pocket under the header strip into the arm. In the first floorplans the SRAMs stood as two
+facing pairs in the middle of the hub, and the crossbar's traffic between the hub's columns squeezed through the
+30 um gaps between them, the east one at 93% of its tracks (run ``r20``). Against ``u_bank2``'s lower edge a
+block of two by two stood between the hub's west part and the arm, and global routing left 3,851 of overflow over
+it, against 562 with the block level with the arm's floor (runs ``r21a`` and ``r21b``). Centred in the hub's
+width, that block left the east column 47.5 um wide, and global routing overflowed at both of that column's upper
+corners (run ``r22``). Moved 20 um west, the block leaves the east column 67.5 um and the west one 27.5 um, and
+the placed tile's global route fell from 557 to 50 of overflow (run ``r25c``). What was left lay along the pin
+edges: with both rows unmirrored and abutting, the read select stood under the block, and the upper SRAMs' 512
+read data wires ran down the pin edges past the lower SRAMs' pins. With the gap and the mirrored lower row the
+placed tile's global route left 1 of overflow (run ``r26g``).
 
 The output stages of mesh ports 2 and 3, whose outputs have 440 ps budgets, are drawn to the far end of the arm
 after global placement, with the logic between each ``meshQ_ready`` input and the stage's registers. The two

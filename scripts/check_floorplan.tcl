@@ -175,11 +175,20 @@ if { $level eq "sf_tile" } {
 # macros
 set grid [$tech getManufacturingGrid]
 set boxes {}
+set buffer_rows [lsort -unique -integer [lmap inst $macros {
+  expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? [[$inst getBBox] yMin] : [$die yMax]}
+}]]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   set orientation [$inst getOrient]
-  check {$orientation in {R0 MY}} "macro $name is $orientation (R0 or MY)"
+  # The tile's lower row of buffer SRAMs is mirrored about the x axis, so that the
+  # read pins of both rows face the gap between them.
+  if { $level eq "sf_tile" && [[$inst getMaster] getName] eq "fakeram7_64x256" && [$box yMin] == [lindex $buffer_rows 0] } {
+    check {$orientation in {MX R180}} "macro $name is $orientation (lower row MX or R180)"
+  } else {
+    check {$orientation in {R0 MY}} "macro $name is $orientation (R0 or MY)"
+  }
   check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} \
     "macro $name is fixed ([$inst getPlacementStatus])"
   check {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} \

@@ -70,28 +70,27 @@ set hub_left $bank_width
 set hub_right [expr {2 * $bank_width + 36}]
 set hub_middle [expr {($hub_left + $hub_right) / 2}]
 
-# One 2 x 2 block with its top level with the arm's floor and its pins facing
-# out: the left column R0 with its pins to the west, the right one MY with its
-# pins to the east, toward the hub's columns beside it. The crossbar's
-# east-west traffic passes below the block and in the band level with the arm,
-# which runs from the pocket under the header strip to the arm's entrance. In
-# the middle of the hub the SRAMs stood in that traffic's way, and the gap
-# between the east pair took 93% of its tracks (r19a, r20). Against u_bank2's
-# lower edge the block stood between the hub's west side and the arm, and global
-# route left 3,851 of overflow over it against 562 here (r21a, r21b).
-# The block stands 20 um west of the hub's middle. The hub's east column
-# carries the crossbar's selects, whose outputs to mesh ports 2 and 3 climb it
-# into the arm, and u_bank1's ports, and every write data bit crosses the block
-# to the east pins. Centred, that column overflowed at both of its upper
-# corners. Placed, global route left 557 centred, 91 at 12 um west and 50 at
-# 20 um (r22, r25a, r25c); 18.9 um lower it left 600 (r25b).
+# Two rows of two, the upper row's top level with the arm's floor and each
+# column's pins facing the hub beside it: the left column R0 and MX with its pins
+# to the west, the right one MY and R180 with its pins to the east. The lower row
+# is mirrored about the x axis, so the read data pins of all four SRAMs (the
+# lowest 12.3 um of an unmirrored pin edge) lie next to the 16.2 um gap between
+# the rows, where the read return's AND-OR selects sit. With both rows unmirrored
+# and abutting, the read select stood under the block and the upper SRAMs' 512
+# read data wires ran down the block's pin edges past the lower SRAMs' pins, and
+# global route overflowed there on M4 to M6 (r25c). The block stands 20 um west
+# of the hub's middle, which leaves the east column for the crossbar's selects,
+# the outputs to mesh ports 2 and 3 and u_bank1's ports: centred it left 557 of
+# overflow in the placed tile, 20 um west 50, and with the gap 1 (r22, r25c,
+# r26g).
 set block_west 20
+set sram_gap 16.2
 set left_x [expr {$hub_middle - $sram_width - $block_west}]
 set right_x [expr {$hub_middle - $block_west}]
 set top_y [expr {floor(($bank_height - $sram_height) / 0.27) * 0.27}]
-set bottom_y [expr {$top_y - $sram_height}]
+set bottom_y [expr {$top_y - $sram_gap - $sram_height}]
 set places [list [list $left_x $top_y R0] [list $right_x $top_y MY] \
-  [list $left_x $bottom_y R0] [list $right_x $bottom_y MY]]
+  [list $left_x $bottom_y MX] [list $right_x $bottom_y R180]]
 foreach name $buffers place $places {
   lassign $place x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation

@@ -5,7 +5,8 @@
 #
 # Faults: sram_turned (an SRAM in R180), sram_west (the easternmost SRAM 20 um west),
 # pin_north (a west pin moved to the north edge), channel_wide (u_bank2 6 um west),
-# mesh_west (a mesh pin moved to the west edge).
+# mesh_west (a mesh pin moved to the west edge), buffer_unmirrored (the tile's lowest
+# buffer SRAM in R0).
 
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
@@ -65,6 +66,19 @@ switch $fault {
   }
   mesh_west {
     move_pin mesh2_valid [$die xMin] [expr {[$die yMax] / 4}]
+  }
+  buffer_unmirrored {
+    set lowest ""
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] eq "fakeram7_64x256" && ($lowest eq "" || [[$inst getBBox] yMin] < [[$lowest getBBox] yMin]) } {
+        set lowest $inst
+      }
+    }
+    set corner [list [[$lowest getBBox] xMin] [[$lowest getBBox] yMin]]
+    change_macro $lowest {
+      $lowest setOrient R0
+      $lowest setLocation {*}$corner
+    }
   }
   default {
     puts "unknown fault $fault"
