@@ -525,6 +525,47 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
        iteration 2
      - 412.7 x 318.9
      - bank clock pins at 509.9 to 525.8 ps with the banks' insertion; tree step 23.3 min at 4 threads
+   * - ``r26``
+     - both
+     - ``make signoff`` from a clean clone of ``c0d710c``: bank signed off, tile into detailed routing
+     - bank +1.8; tile -86.1 after the tree step (estimate)
+     - tile -3.2 ns after the tree step (438 endpoints)
+     - bank +6.8; tile +13.5 at SS, +10.0 at FF after the tree step (estimated wires)
+     - tile 555 (flow)
+     - bank passes; tile 58,840 router violations after iteration 0
+     - 412.7 x 318.9
+     - bank SIGNOFF PASS 1 h 10 min after the start; tile placed after 48 min on the placed bank's views
+   * - ``r26p10``, ``r26p30``, ``r26h10``, ``r26h30``
+     - sf_tile
+     - global route probes on ``r25c``'s tree database: 10 or 30 congestion iterations, with or without a
+       4 um keep-out along the SRAM pin edges
+     - not read
+     - not read
+     - not read
+     - 224, 124, 223 and 84
+     - not routed
+     - 412.7 x 318.9
+     - keep-out not taken
+   * - ``r26s``
+     - sf_tile
+     - ``r25c``'s floorplan placed with the stitch that ends each chain near its scan output
+     - +0.1 (placed, estimate)
+     - 0 (placed)
+     - not run
+     - not run
+     - not routed
+     - 412.7 x 318.9
+     - ``scan_out[4]`` -22.1 -> +76.8 ps (probe)
+   * - ``r26g``
+     - sf_tile
+     - buffer SRAMs in two rows 16.2 um apart, the lower row mirrored (committed), to detailed routing
+     - -1.0 (placed), -57.2 after the tree step (estimates)
+     - 0.00 ns (placed, 1 endpoint), -1.04 ns after the tree step (235 endpoints)
+     - +10.3 at SS, +10.0 at FF after the tree step (estimated wires)
+     - 1 placed (probe), 19 after the tree step (flow)
+     - see its record
+     - 412.7 x 318.9
+     - bank clock pins at 533.7 to 548.3 ps with the banks' insertion
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -543,4 +584,6 @@ clean checkout to their verdicts, and the hold delay step (``r19k``, ``r19v``, `
 the tile's floorplan revision with the grid, repair, reset-simulation and clock studies beside it (``r20i``,
 ``r20r``, ``r20x``, ``r20k``, ``r21a`` to ``r21c``, ``r22k``, ``r22``, ``r23``, in ``r21_tile_floorplan_revision.rst``), and
 the revision's detailed routing with the buffer SRAM block moved west (``r24``, ``r25a`` to ``r25c``, in
-``r24_r25_tile_route_and_block.rst``).
+``r24_r25_tile_route_and_block.rst``), and the buffer SRAMs in two rows with a gap, the chain ends near their pins
+and the first ``make signoff`` of the revised floorplan (``r26``, ``r26g``, ``r26s``, the probes ``r26p10`` to ``r26h30``,
+in ``r26_tile_sram_gap.rst``).

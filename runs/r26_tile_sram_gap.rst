@@ -1,0 +1,187 @@
+Tile: buffer SRAMs in two rows with a gap, and the first make signoff of the revised floorplan
+==============================================================================================
+
+``r25c``'s global route after the tree step left 207 of overflow with the buffer SRAM block 20 um west. The
+flow's global route was read again per layer and per gcell from its database (the gcell grid that the router
+stores), and the read data return was traced from each SRAM's pins to its selects. Beside it, ``r26`` ran
+``make signoff`` from a clean clone of ``c0d710c`` next to the project's checkout, the first real run of the
+split that places the tile on the placed bank's views.
+
+Cause
+-----
+
+In ``r25c``'s ``5_1_grt.odb`` the overflow lay in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - layers
+     - overflow
+   * - east pin edge of the right SRAMs (x 210 to 220 um, y 40 to 120 um)
+     - M4, M5, M6
+     - about 90
+   * - along the lower edges of ``u_bank2`` and ``u_bank3`` (y 183.5 to 184.7 um, x 230 to 280 um)
+     - M4
+     - 67
+   * - ``u_bank1``'s corner into the arm (x 280 um, y 130 um)
+     - M2 to M7
+     - 11
+
+The read return is an AND-OR select per mesh port over the four SRAMs' read data. In ``r25c`` the placer put
+those selects under the block (``_65532_`` and ``_65533_`` for ``read_data[5]`` at x 204 um, y 25 um), so the
+512 read data wires of the upper SRAMs ran down the block's pin edges past the lower SRAMs' pins, on M5 over the
+SRAMs' edges. The read data pins sit in the lowest 12.3 um of each pin edge, on every M4 track.
+
+The M4 wires along the banks' lower edges run inside the banks' outlines: the bank's abstract leaves its outer
+1.057 um free of obstruction (``OBS`` from y 1.057 um to 134.483 um), and the global router used those tracks
+for nets to ``u_bank3``'s channel and the arm (``net17841`` from x 234.8 um to 403.6 um). The bank's GDS of
+``r26`` has no shape on M1 to M6 or V1 to V5 in those strips (klayout, the three strips outside the
+obstruction), so the wires there short nothing, but each such gcell row carries one wire more than its tracks.
+
+Fix
+---
+
+The two rows now stand 16.2 um apart, and the lower row is mirrored about the x axis (MX on the left, R180 on
+the right), so the read data pins of all four SRAMs face the gap. In ``r26g`` the placer put the selects in the
+gap (``_65532_`` at x 186.5 um, y 78.3 um). The mirrored pins fall on the tile's M4 tracks, which start at
+0.012 um with a 0.048 um pitch (pin centres at 88.620 um in the upper row and 72.300 um in the lower one for
+``rd_out[0]``).
+
+A keep-out strip of 4 um along each pin edge, with the cells there moved out and legalised again, was tried
+on ``r25c``'s tree database. It cleared the 2D congestion report at 30 iterations (35 to 1) but left the layer
+overflow nearly as it was at ten (223 against 224), so it was not taken.
+
+.. list-table:: Global route on ``r25c``'s tree database (probe with the flow's layers and pre-route script)
+   :header-rows: 1
+
+   * - run
+     - congestion iterations
+     - keep-out at the pin edges
+     - total overflow (M4)
+     - 2D report
+     - time at 3 or 4 threads
+   * - ``r26p10``
+     - 10
+     - no
+     - 224 (102)
+     - 111
+     - 25 min
+   * - ``r26p30``
+     - 30
+     - no
+     - 124 (82)
+     - 35
+     - 60 min
+   * - ``r26h30``
+     - 30
+     - 4 um
+     - 84 (72)
+     - 1
+     - 60 min
+   * - ``r26h10``
+     - 10
+     - 4 um
+     - 223 (90)
+     - 94
+     - 25 min
+
+.. list-table:: The gap against the committed block (``r19a``'s synthesis and bank views in both)
+   :header-rows: 1
+
+   * - figure
+     - ``r25c`` (rows abutting)
+     - ``r26g`` (16.2 um gap, lower row mirrored)
+   * - placed setup (flow's repair log)
+     - -17.8 ps, 1 endpoint (``scan_out[4]``)
+     - -1.0 ps, 1 endpoint (an SRAM address pin)
+   * - placed global route (probe, ten iterations)
+     - 50
+     - 1
+   * - tree step setup
+     - -54.6 ps, -1.3 ns, 211 endpoints
+     - -57.2 ps, -1.04 ns, 235 endpoints
+   * - tree step hold, SS and FF
+     - +15.1 and +10.0 ps
+     - +10.3 and +10.0 ps
+   * - bank clock pins with the banks' insertion
+     - 509.9 to 525.8 ps
+     - 533.7 to 548.3 ps
+   * - global route after the tree step (flow, ten iterations)
+     - 207
+     - 19 (12 in the report, all at x 210 um, y 70 to 90 um, the east pin edge beside the gap)
+
+::
+
+   M4              935993        399725           42.71%             2 /  0 /  7
+   M5              899633        313205           34.81%             0 /  1 /  5
+   Total overflow 19 (r26g, 5_1_grt)
+
+Scan chain ends
+---------------
+
+The stitch now ends each chain on the member of its piece nearest the chain's scan output pin, with the members
+beyond it in reverse, and never on an output stage of mesh ports 2 or 3, which ``place_arm.tcl`` moves to the
+arm's end after the stitch. The cause of ``r25c``'s ``scan_out[4]`` miss was such a stage: chain 4 ended on
+``u_crossbar.g_port[3].u_output.g_entry[0].entry_q[107]``, 523.5 um from its pin after placement. Run ``r26s``
+placed ``r25c``'s floorplan with the new stitch (2 threads, ``r19a``'s bank views). Distances are Manhattan from
+the last flop to the pin after placement, slack is the port path's at SS with estimated wires (a probe reading
+about 4 ps below the flow's log).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``r25c``: last flop to pin, slack
+     - ``r26s``: last flop to pin, slack
+   * - 3
+     - 328.3 um, +107.3 ps
+     - 355.2 um, +84.3 ps
+   * - 4
+     - 523.5 um, -22.1 ps
+     - 209.9 um, +76.8 ps
+   * - 5
+     - 302.6 um, +104.3 ps
+     - 301.3 um, +101.2 ps
+
+The flow's own repair of ``r26s`` ended at +0.1 ps with no violating endpoint. The floorplan check (0 misses)
+and the scan shift simulation (SCAN PASS, 9 chains, on the placed netlist with ``r19a``'s bank netlist) passed on
+``r26s``, and at the bank on a placement of its own (0 misses, SCAN PASS, 2 chains). At the bank the fold adds
+one hop of 177.7 um in chain 1, timed against the scan clock's 5 ns.
+
+Make signoff ``r26``
+--------------------
+
+``make signoff SIGNOFF_RECORD=1`` from a clean clone of ``c0d710c``, started at 09:07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time after the start
+   * - bank synthesis to placement
+     - 9 min
+   * - tile placed on the placed bank's views
+     - 48 min
+   * - bank routed, its views written
+     - 58 min
+   * - bank sign-off run, SIGNOFF PASS (28 passed, own checks 2 of 2)
+     - 1 h 10 min
+   * - tile tree step done
+     - 1 h 23 min
+   * - tile global route done (555 of overflow)
+     - 1 h 42 min
+
+The bank's figures equal those recorded from ``r19a`` (setup +1.8 ps, hold +6.8 ps, 20,765 cells). The tile ran
+``c0d710c``'s floorplan, without the gap: its tree step ended at -86.1 ps, -3.2 ns over 438 endpoints, and its
+global route at 555 (393 in the report, 239 of it in zero-capacity gcells over ``u_bank2`` and at the east pin
+edge). Its detailed routing started with 58,840 violations after the first iteration.
+
+What was not run or checked
+---------------------------
+
+``r26g``'s detailed routing was started from its global route with ``-allow_congestion`` still in the flow.
+``r26g`` used ``r19a``'s synthesis and bank views and the stitch before the change above. The keep-out and
+30-iteration probes ran on ``r25c``'s database only. No IR analysis was run on the gap's grid, where the lower
+SRAMs are mirrored under the same straps. All timing figures here rest on the typical-only SRAM views and are
+estimates.

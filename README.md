@@ -9,9 +9,9 @@ tile parks and unparks them through a power sequencer.
 
 ![Placed tile](doc/images/sf_tile_placed.png)
 
-The placed tile of run `r25c`, on the committed floorplan: the link layer's notch at the top left, the four
-banks, the buffer SRAMs as one block west of the hub's middle with its top level with the arm's floor, and the
-output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
+The placed tile of run `r26g`, on the committed floorplan: the link layer's notch at the top left, the four
+banks, the buffer SRAMs in two rows west of the hub's middle with the read selects in the gap between them, and
+the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 
 ## Targets and results
 
@@ -32,9 +32,9 @@ output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
 | bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r19a` (`make signoff`), commit 138af53 |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | -17.8 ps, 1 endpoint (estimate) | `r25c`, the committed floorplan |
-| tile setup slack after the tree step, SS | at least 0 | -54.6 ps, 211 endpoints, -1.3 ns (estimate) | `r25c` |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 509.9 to 525.8 ps at the bank pins with the banks' insertion (estimate) | `r25c` tree step |
+| tile setup slack after placement, SS | no worse than -44 ps | -1.0 ps, 1 endpoint (estimate) | `r26g`, the committed floorplan |
+| tile setup slack after the tree step, SS | at least 0 | -57.2 ps, 235 endpoints, -1.04 ns (estimate) | `r26g` |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 533.7 to 548.3 ps at the bank pins with the banks' insertion (estimate) | `r26g` tree step |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
