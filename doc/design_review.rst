@@ -4,8 +4,9 @@ Design review
 The plan of Utahite-SF was reviewed against the statement of work before design work started. Each fault was
 shown by a concrete case worked through the plan, and the specification carries its fix. Rows 1 to 14 come from
 the first review. Rows 15 to 19 come from a second reading of the corrected plan, rows 20 and 21 from the Murphi
-models, and rows 22 to 29 from the review of the tile's floorplan revision after run ``r19a``. The last column
-names the test or run that must show each fix. Whether each passes is recorded with the runs.
+models, rows 22 to 29 from the review of the tile's floorplan revision after run ``r19a``, and rows 30 and 31
+from the review of the buffer SRAMs in two rows with a gap (run ``r26g``). The last column names the test or
+run that must show each fix. Whether each passes is recorded with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,30 @@ names the test or run that must show each fix. Whether each passes is recorded w
      - low
      - The outline, channel and grid tables are derived again for the revision.
      - the specification, section Floorplan
+   * - 30
+     - The floorplan check accepts MX or R180 for either SRAM of the buffer's lower row, and R0 or MY for
+       either SRAM of the upper row. With the lower left SRAM turned R180 in place on ``r26g``'s placed
+       database, its 521 signal pins lie at x 186.29 to 186.33 um against the back of the lower right SRAM,
+       and the check passes that database as it passes the unchanged one.
+     - low
+     - The check expects one orientation at each of the four places (upper west R0, upper east MY, lower
+       west MX, lower east R180), which puts each column's pins toward the hub beside it and each row's read
+       data pins next to the gap. A planted fault with the lower left SRAM in R180 must fail it.
+     - floorplan check and its planted faults ``buffer_unmirrored`` and ``buffer_turned``, on ``r26g``'s
+       placed database
+   * - 31
+     - The specification places the read return's AND-OR selects in the gap between the rows. In ``r26g``'s
+       tree database 453 of the 1,024 select outputs stand east of the block (87, 115, 125 and 126 for ports
+       0 to 3), so the left column's read data crosses the whole block to reach them. Every overflowed edge
+       in the congestion report after the tree step lies at the gap's two east corners (x 218.9 to 219.5 um),
+       where those wires meet the right column's read data turning into the gap. The same paragraph also
+       gives 523 signal pins, where the SRAM's abstract has 521 signal pins and two supply pins.
+     - low
+     - The specification states where the selects stand and the pin count. The selects are left to the
+       placer for now, because the read paths keep their margin (worst +27.8 ps from the upper left SRAM to
+       port 3, placement parasitics, estimate). If detailed routing leaves markers at the gap's east corners,
+       a placement region holds the selects in the gap.
+     - detailed routing of ``r26g`` at the gap's east corners, the specification, section Floorplan
 
 One risk had no failing case. Early estimates put the same-set bypass cycle at 890 to 930 ps with RVT cells at
 SS, above the 888 ps period, and near 700 ps with LVT. LVT was made the default. In the placed bank of run ``r3_bank_q24``

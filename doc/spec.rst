@@ -382,10 +382,12 @@ east edge, opposite the ports, in R0 or MY only, with their pin edges towards th
 The buffer SRAMs stand in two rows of two, 20 um west of the middle of the hub's width, with the upper row's top
 level with the arm's floor (``u_bank1``'s top edge) and a 16.2 um gap between the rows. The left column is placed
 R0 and MX and the right one MY and R180, so the pins of each column face the hub beside it and the lower row is
-mirrored about the x axis. An SRAM has its 523 signal pins on M4 along the whole 46.8 um of its pin edge, the 256
+mirrored about the x axis. An SRAM has its 521 signal pins on M4 along the whole 46.8 um of its pin edge, the 256
 read data pins in the lowest 12.3 um of an unmirrored edge, and it blocks M1 to M4. The mirrored lower row puts the
-read data pins of all four SRAMs next to the gap, and the read return's AND-OR selects are placed there, between
-the pins of the two columns.
+read data pins of all four SRAMs next to the gap. The read return's AND-OR selects are left to the placer, which
+puts most of them in the gap and the rest just east of the block (in run ``r26g``'s tree database 571 of the 1,024
+select outputs stand in the gap and 453 east of the block), so part of the left column's read data crosses the
+block.
 
 The crossbar's east-west traffic runs below the block or in the band level with the arm above it, which leads
 straight from the pocket under the header strip into the arm. In the first floorplans the SRAMs stood as two

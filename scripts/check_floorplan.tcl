@@ -178,14 +178,22 @@ set boxes {}
 set buffer_rows [lsort -unique -integer [lmap inst $macros {
   expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? [[$inst getBBox] yMin] : [$die yMax]}
 }]]
+set buffer_columns [lsort -unique -integer [lmap inst $macros {
+  expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? [[$inst getBBox] xMin] : [$die xMax]}
+}]]
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   set orientation [$inst getOrient]
-  # The tile's lower row of buffer SRAMs is mirrored about the x axis, so that the
-  # read pins of both rows face the gap between them.
-  if { $level eq "sf_tile" && [[$inst getMaster] getName] eq "fakeram7_64x256" && [$box yMin] == [lindex $buffer_rows 0] } {
-    check {$orientation in {MX R180}} "macro $name is $orientation (lower row MX or R180)"
+  # The tile's buffer SRAMs have their pins toward the hub beside their column, and
+  # the lower row is mirrored about the x axis, so that the read pins of both rows
+  # face the gap between them.
+  if { $level eq "sf_tile" && [[$inst getMaster] getName] eq "fakeram7_64x256" } {
+    set lower [expr {[$box yMin] == [lindex $buffer_rows 0]}]
+    set west [expr {[$box xMin] == [lindex $buffer_columns 0]}]
+    set expected [lindex {{MY R0} {R180 MX}} $lower $west]
+    set place "[lindex {upper lower} $lower] [lindex {east west} $west]"
+    check {$orientation eq $expected} "macro $name is $orientation ($place $expected)"
   } else {
     check {$orientation in {R0 MY}} "macro $name is $orientation (R0 or MY)"
   }

@@ -14,7 +14,7 @@ case $level in
     faults=(sram_turned sram_west pin_north)
     ;;
   sf_tile)
-    faults=(channel_wide mesh_west buffer_unmirrored)
+    faults=(channel_wide mesh_west buffer_unmirrored buffer_turned)
     ;;
   *)
     echo "unknown level $level"
@@ -28,7 +28,8 @@ declare -A expected=(
   [pin_north]="bank pins on the west edge"
   [channel_wide]="channel on the east side of u_bank2"
   [mesh_west]="mesh ports 2 and 3 on the right edge"
-  [buffer_unmirrored]="(lower row MX or R180)"
+  [buffer_unmirrored]="is R0 (lower "
+  [buffer_turned]="is R180 (lower west MX)"
 )
 
 check() {

@@ -6,7 +6,8 @@
 # Faults: sram_turned (an SRAM in R180), sram_west (the easternmost SRAM 20 um west),
 # pin_north (a west pin moved to the north edge), channel_wide (u_bank2 6 um west),
 # mesh_west (a mesh pin moved to the west edge), buffer_unmirrored (the tile's lowest
-# buffer SRAM in R0).
+# buffer SRAM in R0), buffer_turned (the tile's lower west buffer SRAM in R180, its
+# pins against the other column).
 
 read_db $::env(FLOORPLAN_ODB)
 set block [ord::get_db_block]
@@ -78,6 +79,22 @@ switch $fault {
     change_macro $lowest {
       $lowest setOrient R0
       $lowest setLocation {*}$corner
+    }
+  }
+  buffer_turned {
+    set lower_west ""
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getName] ne "fakeram7_64x256" } {
+        continue
+      }
+      if { $lower_west eq "" || [[$inst getBBox] yMin] + [[$inst getBBox] xMin] < [[$lower_west getBBox] yMin] + [[$lower_west getBBox] xMin] } {
+        set lower_west $inst
+      }
+    }
+    set corner [list [[$lower_west getBBox] xMin] [[$lower_west getBBox] yMin]]
+    change_macro $lower_west {
+      $lower_west setOrient R180
+      $lower_west setLocation {*}$corner
     }
   }
   default {
