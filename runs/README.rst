@@ -556,6 +556,17 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - not routed
      - 412.7 x 318.9
      - ``scan_out[4]`` -22.1 -> +76.8 ps (probe)
+   * - ``r26p30g``, ``r26h10g``
+     - sf_tile
+     - global route probes on ``r26g``'s tree database: 30 congestion iterations, or ten with the 4 um
+       keep-out
+     - not read
+     - not read
+     - not read
+     - 0 after 14 iterations, and 0
+     - not routed
+     - 412.7 x 318.9
+     - 30 iterations taken into the flow, ``-allow_congestion`` removed
    * - ``r26g``
      - sf_tile
      - buffer SRAMs in two rows 16.2 um apart, the lower row mirrored (committed), to detailed routing
@@ -585,5 +596,5 @@ the tile's floorplan revision with the grid, repair, reset-simulation and clock 
 ``r20r``, ``r20x``, ``r20k``, ``r21a`` to ``r21c``, ``r22k``, ``r22``, ``r23``, in ``r21_tile_floorplan_revision.rst``), and
 the revision's detailed routing with the buffer SRAM block moved west (``r24``, ``r25a`` to ``r25c``, in
 ``r24_r25_tile_route_and_block.rst``), and the buffer SRAMs in two rows with a gap, the chain ends near their pins
-and the first ``make signoff`` of the revised floorplan (``r26``, ``r26g``, ``r26s``, the probes ``r26p10`` to ``r26h30``,
+and the first ``make signoff`` of the revised floorplan (``r26``, ``r26g``, ``r26s``, the probes ``r26p10`` to ``r26h10g``,
 in ``r26_tile_sram_gap.rst``).

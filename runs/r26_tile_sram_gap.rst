@@ -111,6 +111,11 @@ overflow nearly as it was at ten (223 against 224), so it was not taken.
      - 207
      - 19 (12 in the report, all at x 210 um, y 70 to 90 um, the east pin edge beside the gap)
 
+On ``r26g``'s tree database the same probe reached no overflow after 14 congestion iterations (``r26p30g``,
+7.4 min of global routing at 2 threads), and with the 4 um keep-out after ten (``r26h10g``). The flow now allows
+30 iterations and routes no design with overflow left (``-allow_congestion`` removed). The keep-out was not
+taken, because it changes the placement and the iterations alone reach zero.
+
 ::
 
    M4              935993        399725           42.71%             2 /  0 /  7

@@ -67,10 +67,10 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place_post.tcl
 
 # Repair buffers that face their loads across a bank go to the channel first
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/grt_pre.tcl
-# Ten congestion iterations, then detailed routing with what is left: twenty
-# more took the hub from 4,535 to 4,611 overflowed edges (r15d), and each
-# took four minutes.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Up to 30 congestion iterations, and no detailed routing with overflow left.
+# With the buffer SRAMs in two rows the tree database of r26g reached no
+# overflow after 14 (probe), where ten left 19 in the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 # The kit has no antenna diode (GRT-0246), and with overflow left the repair's
 # own incremental route dropped the global routes (EST-0005, r16a). Antennas
 # are checked after detailed routing.

@@ -130,13 +130,11 @@ utl::report "Took the non-default rule off $ndr_nets clock nets."
 
 # No incremental route without a change
 #
-# The tile goes on to detailed routing with whatever overflow its congestion
-# iterations leave (GLOBAL_ROUTE_ARGS). The flow then opens and closes an
-# incremental route around power recovery, which the tile does not run. Without
-# -allow_congestion that closing call stopped the run with GRT-0116 (r16a), and
-# with it the routes were gone by the next parasitics estimate (EST-0005). With
-# no repair and no power recovery here nothing changes between the two calls,
-# so both are skipped.
+# The flow opens and closes an incremental route around power recovery, which
+# the tile does not run. With overflow left that closing call stopped the run
+# with GRT-0116 (r16a), and with -allow_congestion the routes were gone by the
+# next parasitics estimate (EST-0005). With no repair and no power recovery
+# here nothing changes between the two calls, so both are skipped.
 if { $::env(SKIP_INCREMENTAL_REPAIR) && !$::env(RECOVER_POWER) && [info commands flow_global_route] eq "" } {
   rename global_route flow_global_route
   proc global_route { args } {
