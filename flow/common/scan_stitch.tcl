@@ -353,10 +353,13 @@ dict for {tree members} $trees {
       set branches [lreverse $branches]
     }
 
-    # The chain ends on the member nearest its scan output, and the members beyond it
-    # follow in reverse, because the port's output delay leaves that wire little of the
-    # cycle. That flop must drive no port, since the port needs a net of its own, and a
-    # gated run is folded only where it stays whole.
+    # At the tile the chain ends on the member nearest its scan output, and the
+    # members beyond it follow in reverse, because the port's output delay against
+    # clk_core leaves that wire little of the cycle. The bank's scan outputs are
+    # timed against scan_clk alone, so its chains keep the curve's order and end on
+    # the last member. That flop must drive no port, since the port needs a net of
+    # its own, and a gated run is folded only where it stays whole.
+    set near_output [expr {[info exists ::env(SCAN_END_NEAR_OUTPUT)] && $::env(SCAN_END_NEAR_OUTPUT)}]
     set last -1
     set nearest 0
     set tail [lindex $branches end]
@@ -364,6 +367,10 @@ dict for {tree members} $trees {
       set flop [lindex $piece $k]
       set net [[$flop findITerm QN] getNet]
       if { $net ne "NULL" && [llength [$net getBTerms]] > 0 } {
+        continue
+      }
+      if { !$near_output } {
+        set last $k
         continue
       }
       # The output stages of mesh ports 2 and 3 move to the end of the hub arm after
@@ -384,7 +391,11 @@ dict for {tree members} $trees {
     if { $last < 0 } {
       utl::error FLW 958 "No flop of chain $index can end it: each drives a port, lies inside a gated run or is a mesh output stage."
     }
-    set piece [concat [lrange $piece 0 $last-1] [lreverse [lrange $piece $last end]]]
+    if { $near_output } {
+      set piece [concat [lrange $piece 0 $last-1] [lreverse [lrange $piece $last end]]]
+    } else {
+      set piece [concat [lreplace $piece $last $last] [list [lindex $piece $last]]]
+    }
 
     # stitch
     set previous $head

@@ -57,6 +57,7 @@ export MAX_ROUTING_LAYER = M7
 # 9,500 um² of cells.
 export PLACE_DENSITY ?= 0.45
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_END_NEAR_OUTPUT = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report_pre.tcl
