@@ -853,9 +853,10 @@ flip-flops stay off the chains.
 
 The flow swaps every other flip-flop for the ``SDFH`` cell of the same drive after the floorplan, and stitches
 the chains after a first global placement, in the order of a Hilbert curve over the cell positions, split evenly
-within each clock tree. Each chain ends on the flip-flop of its share nearest its ``scan_out`` pin, and the
-flip-flops beyond it on the curve follow in reverse, because the port's 440 ps output budget leaves the last
-wire little of the cycle. No chain ends on an output stage of mesh ports 2 or 3, since those move to the arm's
+within each clock tree. At the tile each chain ends on the flip-flop of its share nearest its ``scan_out`` pin,
+and the flip-flops beyond it on the curve follow in reverse, because the port's 440 ps output budget against
+``clk_core`` leaves the last wire little of the cycle. The bank's scan outputs are timed against ``scan_clk``
+alone, and its chains end where the curve ends. No chain ends on an output stage of mesh ports 2 or 3, since those move to the arm's
 end after the stitch. ``SDFH`` has only ``QN``, so every stage inverts. Once the output stages of mesh ports 2
 and 3 are moved to the arm, the runs of their entry registers are stitched again in row order between the same
 neighbours, and the chain report is rewritten to match. The first stitched placements gave these lengths.

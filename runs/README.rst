@@ -567,6 +567,17 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - not routed
      - 412.7 x 318.9
      - 30 iterations taken into the flow, ``-allow_congestion`` removed
+   * - ``r27``
+     - both
+     - ``make signoff`` from a clean clone of ``effccb2`` (the gap, the chain ends, no ``-allow_congestion``)
+     - bank +17.1; tile +0.9 placed, -118.4 after the tree step (estimates)
+     - tile -2.8 ns after the tree step (293 endpoints)
+     - bank +4.7; tile +11.7 at SS, +10.0 at FF after the tree step (estimated wires)
+     - tile 0 after 11 congestion iterations (flow)
+     - bank SIGNOFF FAIL on slew (5 pins, worst 0.3242 ns against 0.32); tile in detailed routing
+     - 412.7 x 318.9
+     - the bank's stitch change was taken back (``a913577``); ``r27b``: the bank of ``a913577`` alone, its databases
+       equal to ``r26``'s through the tree step and global route
    * - ``r26g``
      - sf_tile
      - buffer SRAMs in two rows 16.2 um apart, the lower row mirrored (committed), to detailed routing
@@ -596,5 +607,5 @@ the tile's floorplan revision with the grid, repair, reset-simulation and clock 
 ``r20r``, ``r20x``, ``r20k``, ``r21a`` to ``r21c``, ``r22k``, ``r22``, ``r23``, in ``r21_tile_floorplan_revision.rst``), and
 the revision's detailed routing with the buffer SRAM block moved west (``r24``, ``r25a`` to ``r25c``, in
 ``r24_r25_tile_route_and_block.rst``), and the buffer SRAMs in two rows with a gap, the chain ends near their pins
-and the first ``make signoff`` of the revised floorplan (``r26``, ``r26g``, ``r26s``, the probes ``r26p10`` to ``r26h10g``,
+and the first ``make signoff`` runs of the revised floorplan (``r26``, ``r27``, ``r27b``, ``r26g``, ``r26s``, the probes ``r26p10`` to ``r26h10g``,
 in ``r26_tile_sram_gap.rst``).

@@ -125,7 +125,7 @@ taken, because it changes the placement and the iterations alone reach zero.
 Scan chain ends
 ---------------
 
-The stitch now ends each chain on the member of its piece nearest the chain's scan output pin, with the members
+At the tile the stitch now ends each chain on the member of its piece nearest the chain's scan output pin, with the members
 beyond it in reverse, and never on an output stage of mesh ports 2 or 3, which ``place_arm.tcl`` moves to the
 arm's end after the stitch. The cause of ``r25c``'s ``scan_out[4]`` miss was such a stage: chain 4 ended on
 ``u_crossbar.g_port[3].u_output.g_entry[0].entry_q[107]``, 523.5 um from its pin after placement. Run ``r26s``
@@ -151,8 +151,8 @@ about 4 ps below the flow's log).
 
 The flow's own repair of ``r26s`` ended at +0.1 ps with no violating endpoint. The floorplan check (0 misses)
 and the scan shift simulation (SCAN PASS, 9 chains, on the placed netlist with ``r19a``'s bank netlist) passed on
-``r26s``, and at the bank on a placement of its own (0 misses, SCAN PASS, 2 chains). At the bank the fold adds
-one hop of 177.7 um in chain 1, timed against the scan clock's 5 ns.
+``r26s``, and at the bank on a placement of its own (0 misses, SCAN PASS, 2 chains), where the fold added one hop
+of 177.7 um in chain 1. The rule was later kept to the tile (see ``r27`` below).
 
 Make signoff ``r26``
 --------------------
@@ -182,10 +182,70 @@ The bank's figures equal those recorded from ``r19a`` (setup +1.8 ps, hold +6.8 
 global route at 555 (393 in the report, 239 of it in zero-capacity gcells over ``u_bank2`` and at the east pin
 edge). Its detailed routing started with 58,840 violations after the first iteration.
 
+Make signoff ``r27``
+--------------------
+
+``r26`` was stopped in its detailed routing, since its floorplan had been replaced, and ``make signoff
+SIGNOFF_RECORD=1`` started again from a clean clone of ``effccb2`` (the gap, the chain ends near their pins and
+global route without ``-allow_congestion``) at 12:01. The bank failed its sign-off run on one check:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 147 s
+           fail slew/func/SS: 5 pins over; worst place2289/A 0.3242 ns (at most 0.32), _21543_/B2 0.3212 ns (at most 0.32)
+
+The new stitch had changed the bank's chains, and with them its placement. The rule serves the tile, whose scan
+outputs have a 440 ps budget against ``clk_core``, while the bank's are timed against ``scan_clk`` alone. The
+stitch now ends chains near their outputs only where the flow sets ``SCAN_END_NEAR_OUTPUT`` (the tile), and the
+bank stitches as before. In a clean clone of ``a913577`` (``r27b``, the bank alone) the bank's chain report and its
+databases after the floorplan, both global placements, detailed placement and the tree step have the same
+checksums as ``r26``'s, whose bank passed sign-off.
+
+The tile of ``r27`` is the first run of the committed floorplan with its own synthesis and the placed bank's
+views. Its global route after the tree step reached no overflow after 11 congestion iterations, without
+``-allow_congestion``, in 17.3 min at 8 threads:
+
+::
+
+   [INFO GRT-0102] Start extra iteration 11/30
+   M4              935993        380324           40.63%             0 /  0 /  0
+   M5              899633        297049           33.02%             0 /  0 /  0
+   M6              680673        272429           40.02%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:11:13
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r26`` (``c0d710c``, rows abutting)
+     - ``r27`` (``effccb2``, gap)
+   * - placed setup (flow's repair log)
+     - +0.6 ps, no violating endpoint
+     - +0.9 ps, no violating endpoint
+   * - tree step setup
+     - -86.1 ps, -3.2 ns, 438 endpoints
+     - -118.4 ps, -2.8 ns, 293 endpoints (worst ``u_line_buffer.g_sram[2]``'s ``addr_in[0]``)
+   * - tree step hold, SS and FF
+     - +13.5 and +10.0 ps
+     - +11.7 and +10.0 ps
+   * - bank clock pins with the banks' insertion
+     - 558.1 to 561.0 ps
+     - 522.0 to 537.5 ps
+   * - global route after the tree step
+     - 555 (ten iterations, ``-allow_congestion``)
+     - 0 after 11 iterations
+
+The worst endpoint after the tree step moved to the address pins of the lower west SRAM, whose address and
+clock pins now lie at the lower end of its mirrored pin edge (y 33.1 um), away from the gap. The tree step
+repairs only its worst 5% of endpoints by sizing, so that path is left to the repair after global routing.
+``r27``'s detailed routing had started when this was written.
+
 What was not run or checked
 ---------------------------
 
-``r26g``'s detailed routing was started from its global route with ``-allow_congestion`` still in the flow.
+``r26g``'s detailed routing, from its global route of 19, left 54,237 violations after iteration 0 (``r25c``
+59,480, ``r26`` 58,840) and was stopped in iteration 1 (41,264 at 40% of it) to free its threads for the bank's
+check above, so its convergence is not known.
 ``r26g`` used ``r19a``'s synthesis and bank views and the stitch before the change above. The keep-out and
 30-iteration probes ran on ``r25c``'s database only. No IR analysis was run on the gap's grid, where the lower
 SRAMs are mirrored under the same straps. All timing figures here rest on the typical-only SRAM views and are

@@ -28,9 +28,9 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | bank utilization | 52% | 54.5% (routed, fill aside) | `r19a`, and `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1, at most 17,100 um² | 125.55 x 135.54 um, 17,017 um² | `r8_bank_routed` |
 | tile outline | at most 145,000 um² of bounding box | 412.67 x 318.87 um, 131,587 um² | `r22` (floorplan of commit 580a918) |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r19a` (`make signoff`), commit 138af53 |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r26` (`make signoff`), commit c0d710c, as in `r19a` |
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
-| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r19a` (`make signoff`), commit 138af53 |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r26` (`make signoff`), commit c0d710c |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
 | tile setup slack after placement, SS | no worse than -44 ps | -1.0 ps, 1 endpoint (estimate) | `r26g`, the committed floorplan |
 | tile setup slack after the tree step, SS | at least 0 | -57.2 ps, 235 endpoints, -1.04 ns (estimate) | `r26g` |
@@ -38,8 +38,8 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
-| tile global routing | no overflow | 207 after the tree step with the buffer SRAM block 20 um west (38 with 30 congestion iterations, probe) (78 of the report's 99 gcell overflows at the lower SRAM's east pin edge); 988 with the block centred; 483 in `r19a` with the old floorplan | `r25c`; `r22`; `r19a` |
-| tile detailed routing | no violations | 876 after ten iterations with the block centred (1,391 after five), stopped; 59,480 and 18,394 after the first two iterations with the block 20 um west (76,078 and 36,398 centred), stopped; `r19a`: 26,078 after two iterations (its cap), 3,306 DRC markers, 767 LVS shorts | `r24`; `r25c`; `r19a` sign-off run |
+| tile global routing | no overflow | 0 after 11 congestion iterations, without `-allow_congestion`, with the buffer SRAMs in two rows and a gap; 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r27` (`make signoff`, commit effccb2) |
+| tile detailed routing | no violations | no run of the committed floorplan has ended; 54,237 after iteration 0 with the gap, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r26g`; `r25c`; `r24`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% with the old grid; VDD 1.60%, VSS 1.43%, VDD_SF 1.75% with the new grid on `r19a`'s tree database (estimates) | `r19a` sign-off run; `r20i` |
 | port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
 
@@ -49,21 +49,21 @@ and placed slack on estimated wires, so they are estimates.
 ## Status
 
 **The design is not signed off.** The bank is signed off (`sf_bank: SIGNOFF PASS; own checks 2 of 2 passed`
-in `r19a`, the last `make signoff` from a clean checkout, commit 138af53). The tile went to GDS in `r19a`
+in `r26`, `make signoff` from a clean checkout of commit c0d710c, with the same figures as `r19a`; the bank's
+databases of commit a913577 have the same checksums through its tree step, `r27b`). The tile went to GDS in `r19a`
 with its old floorplan and failed sign-off on routing, DRC, LVS, slack, clocks, electrical limits and IR drop.
 
 Since then the tile's floorplan has been revised from a measurement of `r19a`'s wire (`runs/r20_tile_wire_demand.rst`,
-`runs/r21_tile_floorplan_revision.rst`): the hub arm is 48 um high, the buffer SRAMs stand as one block with
-its top level with the arm's floor, the mesh 2 and 3 pins spread over the arm's end, and placement density is
-0.45. The grid and bumps were redesigned at the causes of the IR drop, the banks get their clock through a
-trunk of their own, and the tree step repairs setup on its worst endpoints. The revision was reviewed (rows 22 to
-29 of `doc/design_review.rst`). No `make signoff` has run on it yet. Run `r22` took it through placement, the
-tree step and global route, and `r24` took its detailed routing on to 876 violations after ten iterations, where
-it converged too slowly to end and was stopped. The overflow behind it came from the hub's east column, which
-carried the crossbar's outputs into the arm and the write data to the east SRAM pins, so the buffer SRAM block
-now stands 20 um west of the hub's middle: global route after the tree step fell from 988 to 207 (`r25c`,
-`runs/r24_r25_tile_route_and_block.rst`). The tile's routing stays open until a run ends with no violation and
-no overflow.
+`runs/r21_tile_floorplan_revision.rst`): the hub arm is 48 um high, the mesh 2 and 3 pins spread over the arm's end,
+and placement density is 0.45. The grid and bumps were redesigned at the causes of the IR drop, the banks get their
+clock through a trunk of their own, and the tree step repairs setup on its worst endpoints. The revision was
+reviewed (rows 22 to 31 of `doc/design_review.rst`). The buffer SRAMs now stand 20 um west of the hub's middle in
+two rows with a 16.2 um gap, the lower row mirrored so that all read data pins face the read selects in the gap.
+Global route after the tree step fell from 988 (`r22`) to 207 (`r25c`) and to 19 (`r26g`) with ten congestion
+iterations. The flow now allows 30 and no longer routes a design with overflow left, and in `make signoff` of
+commit effccb2 (`r27`) the tile's global route reached no overflow after 11 (`runs/r26_tile_sram_gap.rst`). No
+detailed routing of the committed floorplan has ended yet, and the tile's routing stays open until a run ends
+with no violation.
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
