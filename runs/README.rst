@@ -577,7 +577,7 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - bank SIGNOFF FAIL on slew (5 pins, worst 0.3242 ns against 0.32); tile in detailed routing
      - 412.7 x 318.9
      - the bank's stitch change was taken back (``a913577``); ``r27b``: the bank of ``a913577`` alone, its databases
-       equal to ``r26``'s through the tree step and global route
+       equal to ``r26``'s through routing and fill
    * - ``r26g``
      - sf_tile
      - buffer SRAMs in two rows 16.2 um apart, the lower row mirrored (committed), to detailed routing

@@ -198,8 +198,8 @@ The new stitch had changed the bank's chains, and with them its placement. The r
 outputs have a 440 ps budget against ``clk_core``, while the bank's are timed against ``scan_clk`` alone. The
 stitch now ends chains near their outputs only where the flow sets ``SCAN_END_NEAR_OUTPUT`` (the tile), and the
 bank stitches as before. In a clean clone of ``a913577`` (``r27b``, the bank alone) the bank's chain report and its
-databases after the floorplan, both global placements, detailed placement and the tree step have the same
-checksums as ``r26``'s, whose bank passed sign-off.
+databases after the floorplan, both global placements, detailed placement, the tree step, global and detailed
+routing and fill have the same checksums as ``r26``'s, whose bank passed sign-off.
 
 The tile of ``r27`` is the first run of the committed floorplan with its own synthesis and the placed bank's
 views. Its global route after the tree step reached no overflow after 11 congestion iterations, without

@@ -50,7 +50,7 @@ and placed slack on estimated wires, so they are estimates.
 
 **The design is not signed off.** The bank is signed off (`sf_bank: SIGNOFF PASS; own checks 2 of 2 passed`
 in `r26`, `make signoff` from a clean checkout of commit c0d710c, with the same figures as `r19a`; the bank's
-databases of commit a913577 have the same checksums through its tree step, `r27b`). The tile went to GDS in `r19a`
+databases of commit a913577 have the same checksums through routing and fill, `r27b`). The tile went to GDS in `r19a`
 with its old floorplan and failed sign-off on routing, DRC, LVS, slack, clocks, electrical limits and IR drop.
 
 Since then the tile's floorplan has been revised from a measurement of `r19a`'s wire (`runs/r20_tile_wire_demand.rst`,
