@@ -574,7 +574,8 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - tile -2.8 ns after the tree step (293 endpoints)
      - bank +4.7; tile +11.7 at SS, +10.0 at FF after the tree step (estimated wires)
      - tile 0 after 11 congestion iterations (flow)
-     - bank SIGNOFF FAIL on slew (5 pins, worst 0.3242 ns against 0.32); tile in detailed routing
+     - bank SIGNOFF FAIL on slew (5 pins, worst 0.3242 ns against 0.32); tile 49,378 router violations after
+       iteration 0, still routing
      - 412.7 x 318.9
      - the bank's stitch change was taken back (``a913577``); ``r27b``: the bank of ``a913577`` alone, its databases
        equal to ``r26``'s through routing and fill

@@ -238,7 +238,8 @@ views. Its global route after the tree step reached no overflow after 11 congest
 The worst endpoint after the tree step moved to the address pins of the lower west SRAM, whose address and
 clock pins now lie at the lower end of its mirrored pin edge (y 33.1 um), away from the gap. The tree step
 repairs only its worst 5% of endpoints by sizing, so that path is left to the repair after global routing.
-``r27``'s detailed routing had started when this was written.
+``r27``'s detailed routing left 49,378 violations after iteration 0 (``r26g`` 54,237, ``r26`` 58,840,
+``r25c`` 59,480) and was still running when this was written.
 
 What was not run or checked
 ---------------------------

@@ -39,7 +39,7 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
 | tile global routing | no overflow | 0 after 11 congestion iterations, without `-allow_congestion`, with the buffer SRAMs in two rows and a gap; 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r27` (`make signoff`, commit effccb2) |
-| tile detailed routing | no violations | no run of the committed floorplan has ended; 54,237 after iteration 0 with the gap, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r26g`; `r25c`; `r24`; `r19a` sign-off run |
+| tile detailed routing | no violations | no run of the committed floorplan has ended; 49,378 after iteration 0 in `r27` (`make signoff`, commit effccb2); 54,237 after iteration 0 with the gap in `r26g`, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r27`; `r26g`; `r25c`; `r24`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% with the old grid; VDD 1.60%, VSS 1.43%, VDD_SF 1.75% with the new grid on `r19a`'s tree database (estimates) | `r19a` sign-off run; `r20i` |
 | port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
 
