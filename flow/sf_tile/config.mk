@@ -72,6 +72,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/grt_pre.tcl
 # With the buffer SRAMs in two rows the tree database of r26g reached no
 # overflow after 14 (probe), where ten left 19 in the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Resistance-aware layer assignment. Without it the router left long nets of
+# the tree database on M2 and M3: the read select of mesh port 2's bit 297
+# drove its output stage at the arm's end over 200 um of M2 and M3 with 925 ps
+# of slew, and global-route timing at SS was -238.2 ps, -18.9 ns over 456
+# endpoints (r27). With it the same database routed with no overflow after its
+# congestion iterations, at -65.9 ps, -0.82 ns over 36 endpoints (probe r27ra,
+# 25.6 min at 4 threads against 11.2 min at 8 without).
+export ENABLE_RESISTANCE_AWARE = 1
 # The kit has no antenna diode (GRT-0246), and with overflow left the repair's
 # own incremental route dropped the global routes (EST-0005, r16a). Antennas
 # are checked after detailed routing.
