@@ -603,8 +603,9 @@ clock tree         clock wires estimated on M5 (19 ohm/um), ``BUFx12f`` buffers,
                    test mode; at the tile a setup repair of the worst 5% of the endpoints by sizing, then
                    chains of ``BUFx2`` ahead of endpoints short of hold whose setup has room, then the hold
                    repair
-routing            the bank up to M6 and the tile up to M7, repair at global route (not at the tile), fill
-                   and GDS; detailed routing runs until it has no violations left or ends its iterations
+routing            the bank up to M6 and the tile up to M7, repair at global route (not at the tile), at the
+                   tile resistance-aware layer assignment and up to 30 congestion iterations, fill and GDS;
+                   detailed routing runs until it has no violations left or ends its iterations
 views              Liberty for each corner, each written in a session of its own from the routed database and
                    an SDC without a driving cell, the LEF abstract, and the mean clock arrival at the level's
                    registers beside each Liberty file

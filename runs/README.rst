@@ -589,6 +589,51 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - see its record
      - 412.7 x 318.9
      - bank clock pins at 533.7 to 548.3 ps with the banks' insertion
+   * - ``r27ra``, ``r27rp1``, ``r27rp2``
+     - sf_tile
+     - probes on ``r27``'s databases: timing at global route, its global route again with ``-resistance_aware``,
+       and repair at global route
+     - -238.2 at global route; -65.9 resistance-aware; -84.8 after ``repair_design``, -72.8 and -81.3 after
+       setup repair, stopped (estimates)
+     - -18.9 ns (456 endpoints) at global route; -0.82 ns (36) resistance-aware
+     - not read
+     - 0 after the iterations, resistance-aware (25.6 min, 4 threads)
+     - not routed
+     - 412.7 x 318.9
+     - resistance-aware layer assignment taken into the flow (``f20b0ab``)
+   * - ``r28``
+     - both
+     - ``make signoff`` from a clean clone of ``2ee6783``, with ``f20b0ab`` pulled in before the tile's tree step
+     - bank +1.8; tile +0.8 placed, -93.9 after the tree step, -53.5 at global route (probe) (estimates)
+     - tile -3.1 ns after the tree step (297 endpoints), -1.12 ns at global route (47)
+     - bank +6.8; tile +10.9 at SS, +10.0 at FF after the tree step (estimated wires)
+     - tile 0 (19.4 min)
+     - bank SIGNOFF PASS (28 passed, own checks 2 of 2); tile router violations 50,420, 16,581, 14,569, 1,141 and 206 after iterations 0 to 4, 105 after
+       iteration 13, still routing
+     - 412.7 x 318.9
+     - bank clock pins at 549.2 to 553.6 ps with the banks' insertion
+   * - ``r28rp3``, ``r28pm60``, ``r28skew3``
+     - sf_tile
+     - probes on ``r28``'s databases: setup repair at global route, placed repair with a 60 ps margin, the SRAMs'
+       clocks 52 ps later
+     - -33.8 after 207 moves, stopped; -27.4 with ideal clocks; SRAM addresses 41 to 46 ps better, reads 48 to 53
+       ps worse (estimates)
+     - not read
+     - 456 SRAM input pins below +10 ps with the later clocks, against 180
+     - not run
+     - not routed
+     - 412.7 x 318.9
+     - none taken (see its record)
+   * - ``r29o``
+     - sf_tile
+     - stores' offer registered (RTL trial, proved equivalent), to placement, stopped
+     - -107.8 before the placed repair (``r28``: -67.7), worst on the new registers
+     - not read
+     - not read
+     - not run
+     - not routed
+     - 412.7 x 318.9
+     - not taken, the RTL stays as committed
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -609,4 +654,6 @@ the tile's floorplan revision with the grid, repair, reset-simulation and clock 
 the revision's detailed routing with the buffer SRAM block moved west (``r24``, ``r25a`` to ``r25c``, in
 ``r24_r25_tile_route_and_block.rst``), and the buffer SRAMs in two rows with a gap, the chain ends near their pins
 and the first ``make signoff`` runs of the revised floorplan (``r26``, ``r27``, ``r27b``, ``r26g``, ``r26s``, the probes ``r26p10`` to ``r26h10g``,
-in ``r26_tile_sram_gap.rst``).
+in ``r26_tile_sram_gap.rst``), and the tile's timing at global route with resistance-aware layer assignment, the
+``make signoff`` run ``r28`` and the attempts on the buffer SRAMs' address paths (``r27ra``, ``r28``, ``r29o`` and
+their probes, in ``r28_tile_resistance_aware.rst``).

@@ -28,18 +28,19 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | bank utilization | 52% | 54.5% (routed, fill aside) | `r19a`, and `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1, at most 17,100 um² | 125.55 x 135.54 um, 17,017 um² | `r8_bank_routed` |
 | tile outline | at most 145,000 um² of bounding box | 412.67 x 318.87 um, 131,587 um² | `r22` (floorplan of commit 580a918) |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r26` (`make signoff`), commit c0d710c, as in `r19a` |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r28` (`make signoff`, commits 2ee6783 and f20b0ab), as in `r26` and `r19a` |
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
-| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r26` (`make signoff`), commit c0d710c |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r28` (`make signoff`), as in `r26` |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | -1.0 ps, 1 endpoint (estimate) | `r26g`, the committed floorplan |
-| tile setup slack after the tree step, SS | at least 0 | -57.2 ps, 235 endpoints, -1.04 ns (estimate) | `r26g` |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 533.7 to 548.3 ps at the bank pins with the banks' insertion (estimate) | `r26g` tree step |
+| tile setup slack after placement, SS | no worse than -44 ps | +0.8 ps with ideal clocks (estimate) | `r28` (`make signoff`), the committed floorplan |
+| tile setup slack after the tree step, SS | at least 0 | -93.9 ps, 297 endpoints, -3.1 ns (estimate) | `r28` |
+| tile setup slack at global route, SS | at least 0 | -53.5 ps, 47 endpoints, -1.12 ns, worst at the buffer SRAMs' address pins (estimate) | `r28`'s global-route database (probe) |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 549.2 to 553.6 ps at the bank pins with the banks' insertion (estimate) | `r28` tree step |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
-| tile global routing | no overflow | 0 after 11 congestion iterations, without `-allow_congestion`, with the buffer SRAMs in two rows and a gap; 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r27` (`make signoff`, commit effccb2) |
-| tile detailed routing | no violations | no run of the committed floorplan has ended; 49,378 after iteration 0 in `r27` (`make signoff`, commit effccb2); 54,237 after iteration 0 with the gap in `r26g`, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r27`; `r26g`; `r25c`; `r24`; `r19a` sign-off run |
+| tile global routing | no overflow | 0 with resistance-aware layer assignment (19.4 min); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r28` (`make signoff`) |
+| tile detailed routing | no violations | no run of the committed floorplan has ended; 105 router violations after iteration 13, still routing, in `r28` (`make signoff`; 50,420 after iteration 0, 1,141 after 3); 49,378 after iteration 0 in `r27` (`make signoff`, commit effccb2); 54,237 after iteration 0 with the gap in `r26g`, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r28`; `r27`; `r26g`; `r25c`; `r24`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% with the old grid; VDD 1.60%, VSS 1.43%, VDD_SF 1.75% with the new grid on `r19a`'s tree database (estimates) | `r19a` sign-off run; `r20i` |
 | port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
 
@@ -49,8 +50,7 @@ and placed slack on estimated wires, so they are estimates.
 ## Status
 
 **The design is not signed off.** The bank is signed off (`sf_bank: SIGNOFF PASS; own checks 2 of 2 passed`
-in `r26`, `make signoff` from a clean checkout of commit c0d710c, with the same figures as `r19a`; the bank's
-databases of commit a913577 have the same checksums through routing and fill, `r27b`). The tile went to GDS in `r19a`
+in `r28`, `make signoff` from a clean checkout next to the project, with the same figures as `r26` and `r19a`). The tile went to GDS in `r19a`
 with its old floorplan and failed sign-off on routing, DRC, LVS, slack, clocks, electrical limits and IR drop.
 
 Since then the tile's floorplan has been revised from a measurement of `r19a`'s wire (`runs/r20_tile_wire_demand.rst`,
@@ -63,7 +63,9 @@ Global route after the tree step fell from 988 (`r22`) to 207 (`r25c`) and to 19
 iterations. The flow now allows 30 and no longer routes a design with overflow left, and in `make signoff` of
 commit effccb2 (`r27`) the tile's global route reached no overflow after 11 (`runs/r26_tile_sram_gap.rst`). No
 detailed routing of the committed floorplan has ended yet, and the tile's routing stays open until a run ends
-with no violation.
+with no violation. At global route the router had left long nets on M2 and M3 (-238.2 ps in `r27`); with
+resistance-aware layer assignment `r28` read -53.5 ps over 47 endpoints there. The rest lies on the buffer SRAMs'
+address paths, 23 levels of logic long, which four attempts did not close (`runs/r28_tile_resistance_aware.rst`).
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
