@@ -26,8 +26,9 @@ and ``r27``'s bank views, ``test_mode`` free):
   address pins the mirrored row puts at the far end of its pin edge, 106 um below its driver ``place15119``
   at y 139.6 um), and store registers' ``picked_q`` bits near -80 ps.
 
-The tree step's repair and every estimate before it assume wires spread over the layers by length. The global
-router instead kept long nets on the lowest layers wherever they had room.
+The placement estimate gives every wire the same resistance and capacitance per unit length (the platform's
+``set_wire_rc``), about that of the middle layers. The global router instead kept long nets on the lowest
+layers wherever they had room.
 
 Probes on that database
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,8 +55,9 @@ Probes on that database
 
 Resistance-aware layer assignment removed most of the loss at its cause, where repair after the fact
 recovered about half of the worst path and little of the rest. The tile's flow now routes with
-``ENABLE_RESISTANCE_AWARE = 1`` (``f20b0ab``). Repair at global route stays off: on the remaining endpoints
-sizing moved the worst slack by 3.5 ps in 12 minutes.
+``ENABLE_RESISTANCE_AWARE = 1`` (``f20b0ab``). Repair at global route stays off for now. Sizing moved the
+worst slack by 3.5 ps in 12 minutes on ``r27``, and by 19.7 ps in about 45 minutes at 2 threads on ``r28``
+(below), and the ECO on the routed database makes the same moves.
 
 make signoff r28
 ----------------
@@ -81,10 +83,10 @@ Tile
      - result
    * - floorplan
      - 6.2 min
-     -
+     - on the placed bank's views
    * - global placement
      - 19.8 min
-     -
+     - scan chains stitched, output stages of ports 2 and 3 at the arm's end
    * - detailed placement and its setup repair
      - 4.2 min
      - +0.8 ps with ideal clocks (175 endpoints before the repair)
