@@ -124,7 +124,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 | `make tile-placed` | the tile to detailed placement on the placed bank's views, beside the bank's tree and routing |
 | `make tile-final`, `make tile-views` | the tile's tree, routing and GDS on the routed bank's views (after `tile-placed`, whose bank LEF must equal the routed one), and its own views |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | both levels to GDS, `signoff run` and the own checks at each level, one verdict line each; the bank's sign-off runs beside the tile's flow, the own checks beside each sign-off run, and the command fails unless both levels pass (`FLOW_CORES=14` for the tile's routing when nothing else runs; each sign-off run takes 14 threads, `SIGNOFF_FINAL_CORES`) |
+| `make signoff` | both levels to GDS, `signoff run` and the own checks at each level, one verdict line each; the bank's sign-off runs beside the tile's flow, the own checks beside each sign-off run, and the command fails unless both levels pass (the flow takes 8 threads, `FLOW_CORES`, and the tile's detailed routing and the steps after it 14, `TILE_ROUTE_CORES`, since nothing else runs then; each sign-off run takes 14 threads, `SIGNOFF_FINAL_CORES`) |
 | `make flat-timing` | the tile with both levels' routed netlists and parasitics, every mode and corner |
 | `make floorplan-check-tile` | the tile's floorplan check, after `tile-place` |
 | `make model` | both Murphi models and their seeded faults |
