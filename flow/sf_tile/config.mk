@@ -62,6 +62,12 @@ export SCAN_END_NEAR_OUTPUT = 1
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report_pre.tcl
 
+# Setup margin of the placed repair, which sees ideal clocks. After r28's tree
+# the SRAM address paths lost 57 ps to OCV on about 550 ps of insertion, after
+# the reconvergence credit. With this margin the repair took r28's placed
+# database from -69.4 to -27.4 ps in 9.4 min at 2 threads (probe r28pm60).
+export PLACE_SETUP_MARGIN = 60
+
 # Output stages of mesh ports 2 and 3 to the end of the hub arm after global
 # placement, the scan clock's port buffer, and no buffer ahead of a clamp
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place_post.tcl
