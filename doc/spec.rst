@@ -590,7 +590,8 @@ floorplan          outline, notch and rows, pins by interface, macros by query, 
 scan               every flip-flop but the synchronizers swapped for ``SDFH`` of the same drive, after the
                    floorplan, and the chains stitched by location after the first global placement
 placement          timing-driven global placement, buffering, detailed placement and a setup repair at both
-                   corners, so that the placed timing already includes repair; a port buffer on ``scan_clk``,
+                   corners, at the tile with a 60 ps margin for the tree's OCV, so that the placed timing
+                   already includes repair; a port buffer on ``scan_clk``,
                    and after each repair any buffer between a bank output and its clamp moved behind the clamp
 clock tree         clock wires estimated on M5 (19 ohm/um), ``BUFx12f`` buffers, SRAM clock pins taken off the
                    tree and joined to the nearest leaf of the register tree afterwards, then the SDC read again

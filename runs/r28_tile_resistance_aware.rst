@@ -214,7 +214,8 @@ Attempts on these paths
      - worst -69.4 ps to -27.4 ps with ideal clocks and ``test_mode`` free in 9.4 minutes (the flow reads +0.8 ps
        there on the placed bank's views); 36 endpoints below +60 ps, all at the SRAM
        addresses and the paths into them
-     - no: the repair ends on the same paths
+     - yes, at the tile (``PLACE_SETUP_MARGIN``, ``3fffd12``): the flow drops its 20 ps margin at this stage,
+       so the placed repair had none. It narrows the paths before the tree but does not close them
    * - the SRAMs' clocks 52 ps later, three BUFx12f ahead of each SRAM's clock pin (probe ``r28skew3``, ``r28``'s
        tree database, placement estimate, ``test_mode`` at 0)
      - address -70.7 to -25.2, -98.5 to -52.7, -86.4 to -44.6 and -73.4 to -26.6 ps; read data +68.9 to +16.5,
@@ -232,6 +233,14 @@ Attempts on these paths
        -98.3 ps after ten repair moves, since a quiet port's arrival path is unchanged
      - no: the RTL stays as committed, and the placement was stopped
 
-None of the four closes the address paths. The logic from a store or a bank message to the SRAM address has to
+None of the four closes the address paths, and only the placed margin was taken. The logic from a store or a bank message to the SRAM address has to
 become shorter in both its stored and its arrival branch, or the SRAMs' clocks later with the hold repair at
 their pins that this costs. This stays open under ``sf_tile:slack``.
+
+Run time
+--------
+
+``r28`` started at 15:20. The bank passed its sign-off at 16:35, the tile's detailed routing started at 17:12 and
+was still iterating at 19:50, at 8 threads with nothing else running. The tile's detailed routing and the steps
+after it now take 14 threads in ``make signoff`` (``TILE_ROUTE_CORES``), and the steps up to global route keep 8,
+so that nothing before detailed routing changes.
