@@ -608,8 +608,8 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - tile -3.1 ns after the tree step (297 endpoints), -1.12 ns at global route (47)
      - bank +6.8; tile +10.9 at SS, +10.0 at FF after the tree step (estimated wires)
      - tile 0 (19.4 min)
-     - bank SIGNOFF PASS (28 passed, own checks 2 of 2); tile router violations 50,420, 16,581, 14,569, 1,141 and 206 after iterations 0 to 4, 105 after
-       iteration 13, still routing
+     - bank SIGNOFF PASS (28 passed, own checks 2 of 2); tile router violations 50,420, 16,581, 14,569, 1,141 and 206 after iterations 0 to 4, near 100
+       from iteration 7 (mostly M5 spacing), 204 after iteration 25, stopped
      - 412.7 x 318.9
      - bank clock pins at 549.2 to 553.6 ps with the banks' insertion
    * - ``r28rp3``, ``r28pm60``, ``r28skew3``

@@ -136,15 +136,23 @@ Tile
      - 1,391
      - not run
      - 206
-   * - 5 to 13
+   * - 5 to 16
      - not run
      - not run
      - not run
-     - 131, 124, 109, 109, 109, 105, 105, 105, 105
+     - 131, 124, 109, 109, 109, 107, 105, 105, 105, 105, 105, 104
+   * - 17 to 25
+     - not run
+     - not run
+     - not run
+     - 177, 165, 152, 136, 136, 121, 118, 117, 204
 
-Iterations 2 to 13 took 44 minutes together. After iteration 13 the 105 left were 82 M5 spacing, 12 end-of-line
-keep-out (11 on M4), 5 shorts (3 on M6), 3 other spacing and one V4 cut spacing. The router writes its marker
-file only when it ends, so their places have not been read. The run was still iterating when this was written.
+Iterations 2 to 13 took 44 minutes together, and the later ones 1 to 3 minutes each. After iteration 13 the 105
+left were 82 M5 spacing, 14 end-of-line (13 on M4), 5 shorts (3 on M6), 3 other spacing and one V4 cut spacing,
+and after iteration 19 the 152 left were 87 M5 spacing, 49 end-of-line (46 on M4), 8 other spacing, 5 V4 cut
+spacing and 3 shorts. The count stalled near 100 from iteration 7 on, and the router's later rip-up
+rounds raised it again. The router writes its marker file only when it ends, so their places have not been
+read. The run was stopped in iteration 26 when the work was landed, so it has no routed database.
 
 Where the tile still misses
 ---------------------------
@@ -240,7 +248,7 @@ their pins that this costs. This stays open under ``sf_tile:slack``.
 Run time
 --------
 
-``r28`` started at 15:20. The bank passed its sign-off at 16:35, the tile's detailed routing started at 17:12 and
-was still iterating at 19:50, at 8 threads with nothing else running. The tile's detailed routing and the steps
+In ``r28`` the bank passed its sign-off 1 h 15 min after the start, and the tile's detailed routing began after
+1 h 52 min and was still iterating 4 h 40 min after the start, at 8 threads with nothing else running. The tile's detailed routing and the steps
 after it now take 14 threads in ``make signoff`` (``TILE_ROUTE_CORES``), and the steps up to global route keep 8,
 so that nothing before detailed routing changes.

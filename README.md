@@ -40,7 +40,7 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
 | tile global routing | no overflow | 0 with resistance-aware layer assignment (19.4 min); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r28` (`make signoff`) |
-| tile detailed routing | no violations | no run of the committed floorplan has ended; 105 router violations after iteration 13, still routing, in `r28` (`make signoff`; 50,420 after iteration 0, 1,141 after 3); 49,378 after iteration 0 in `r27` (`make signoff`, commit effccb2); 54,237 after iteration 0 with the gap in `r26g`, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r28`; `r27`; `r26g`; `r25c`; `r24`; `r19a` sign-off run |
+| tile detailed routing | no violations | no run of the committed floorplan has ended; in `r28` (`make signoff`) 50,420 router violations after iteration 0, 1,141 after 3, near 100 (mostly M5 spacing) from 7 to 24, stopped in 26; 49,378 after iteration 0 in `r27` (`make signoff`, commit effccb2); 54,237 after iteration 0 with the gap in `r26g`, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r28`; `r27`; `r26g`; `r25c`; `r24`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% with the old grid; VDD 1.60%, VSS 1.43%, VDD_SF 1.75% with the new grid on `r19a`'s tree database (estimates) | `r19a` sign-off run; `r20i` |
 | port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
 
@@ -63,7 +63,8 @@ Global route after the tree step fell from 988 (`r22`) to 207 (`r25c`) and to 19
 iterations. The flow now allows 30 and no longer routes a design with overflow left, and in `make signoff` of
 commit effccb2 (`r27`) the tile's global route reached no overflow after 11 (`runs/r26_tile_sram_gap.rst`). No
 detailed routing of the committed floorplan has ended yet, and the tile's routing stays open until a run ends
-with no violation. At global route the router had left long nets on M2 and M3 (-238.2 ps in `r27`); with
+with no violation. In `r28` it fell from 50,420 violations after its first iteration to about 100 after its
+eighth and stalled there, mostly on M5 spacing. At global route the router had left long nets on M2 and M3 (-238.2 ps in `r27`); with
 resistance-aware layer assignment `r28` read -53.5 ps over 47 endpoints there. The rest lies on the buffer SRAMs'
 address paths, 23 levels of logic long, which four attempts did not close (`runs/r28_tile_resistance_aware.rst`).
 
