@@ -83,7 +83,8 @@ The link pins sit on the two notch edges close to the inner corner, the header l
 the vertical edge and the data lane on the horizontal one. Mesh ports 0 and 1 leave on the bottom edge either
 side of the clock pins, and mesh ports 2 and 3 on the right edge at the end of the hub arm. APB, sideband,
 reset and test pins sit at the left end of the bottom edge. Every signal pin is a 0.24 um deep rectangle on M4,
-M5 or M6, on the routing track of its layer.
+M5 or M6, on the routing track of its layer, and keeps the layer's wide-metal spacing to the tile's M5 and M6
+power straps (pins on M5 skip the tracks within 0.144 um of a strap's centre line).
 
 .. include:: integration_pins.rst
    :start-after: .. part pins

@@ -33,7 +33,9 @@ proc port_names { patterns } {
 # Places the ports in a row along one edge, from start in steps of pitch (um,
 # negative to run left or down). The edge is the line x = edge (side west or
 # east of the pin's wire) or y = edge (side south or north).
-# Positions inside a keep-out, a list of {low high} intervals, are skipped.
+# A position inside a keep-out, a list of {low high} intervals of track centres,
+# moves to the first track past that interval in the row's direction, and the
+# row goes on from there.
 proc place_row { names layer side edge start pitch { keep_out {} } } {
   # track offset, track pitch and wire width of each pin layer
   set grids [dict create M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}]
@@ -42,9 +44,14 @@ proc place_row { names layer side edge start pitch { keep_out {} } } {
   set position $start
   foreach name $names {
     set center [expr {$offset + round(($position - $offset) / $track_pitch) * $track_pitch}]
-    while { [in_keep_out $center $keep_out] } {
-      set position [expr {$position + $pitch}]
-      set center [expr {$offset + round(($position - $offset) / $track_pitch) * $track_pitch}]
+    while { [set interval [keep_out_hit $center $keep_out]] ne "" } {
+      lassign $interval low high
+      if { $pitch > 0 } {
+        set center [expr {$offset + (floor(($high - $offset) / $track_pitch + 1e-9) + 1) * $track_pitch}]
+      } else {
+        set center [expr {$offset + (ceil(($low - $offset) / $track_pitch - 1e-9) - 1) * $track_pitch}]
+      }
+      set position $center
     }
     switch $side {
       west { place_pin -pin_name $name -layer $layer -location [list [expr {$edge + $depth / 2}] $center] -pin_size [list $depth $width] }
@@ -57,14 +64,31 @@ proc place_row { names layer side edge start pitch { keep_out {} } } {
   return $center
 }
 
-proc in_keep_out { position keep_out } {
+proc keep_out_hit { position keep_out } {
   foreach interval $keep_out {
     lassign $interval low high
     if { $position >= $low && $position <= $high } {
-      return 1
+      return $interval
     }
   }
-  return 0
+  return ""
+}
+
+# Keep-out of the core grid's M5 straps for pins on M5. pdn.tcl puts a VDD and
+# a VSS strap, each 0.12 um wide and 0.072 um apart, every 2.16 um, with the
+# first VDD strap centred 1.5 um right of the core's left edge, and
+# pdn_post.tcl takes them down to the edge rails, 7 nm from a pin's end. M5
+# wider than 0.024 um wants 0.072 um to its neighbours, so a pin's track
+# centre must stay 0.144 um clear of a strap's centre line; the keep-out takes
+# that track as well, so that a via's enclosure at the pin has room. In r28,
+# pins at the grid's pitch alone put 51 M5 spacing and about 40 M4 end-of-line
+# markers at the bottom edge and 31 at the notch's edge, which detailed routing
+# never cleared (iterations 7 to 25). pin_strap_check.tcl checks the result
+# against the straps once they exist.
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m5_keep_out {}
+for { set vdd [expr {$core_left + 1.5}] } { $vdd < $tile_width } { set vdd [expr {$vdd + 2.16}] } {
+  lappend m5_keep_out [list [expr {$vdd - 0.150}] [expr {$vdd + 0.192 + 0.150}]]
 }
 
 # Link ingress: data lane on the notch's horizontal edge, header lane and the
@@ -74,21 +98,28 @@ proc in_keep_out { position keep_out } {
 # strip's tracks at its hub end (r19a).
 set data_lane [port_names {lnk_data_valid lnk_data*}]
 set header_lane [port_names {lnk_hdr_valid lnk_hdr* lnk_credit lnk_rx_ready}]
-place_row $data_lane M5 north $corner_y [expr {$corner_x - 2}] -0.240
+place_row $data_lane M5 north $corner_y [expr {$corner_x - 2}] -0.240 $m5_keep_out
 set last_header [place_row $header_lane M4 west $corner_x [expr {$corner_y + 0.5}] 0.192]
 set strip_bottom [expr {$tile_height - $bank_height}]
 if { $last_header > $strip_bottom - 1 } {
   utl::error FLW 919 [format "Header lane pins reach y %.3f um, beside u_bank2." $last_header]
 }
 
-# Mesh ports 0 and 1 on the bottom edge, either side of the clock pins
+# Mesh ports 0 and 1 on the bottom edge, either side of the clock pins, every
+# third M5 track clear of the straps' keep-out. At every fourth track with the
+# keep-out, port 1 would pass under u_bank1, which stands on the die's edge.
 set hub_middle [expr {($hub_left + $hub_right) / 2}]
 set clocks [port_names {clk_core pclk scan_clk}]
-place_row $clocks M5 south 0 [expr {$hub_middle - 0.96}] 0.960
-place_row [lreverse [port_names {mesh0_valid mesh0_ready mesh0_hdr* mesh0_data*}]] M5 south 0 \
-  [expr {$hub_middle - 2}] -0.192
-place_row [port_names {mesh1_valid mesh1_ready mesh1_hdr* mesh1_data*}] M5 south 0 \
-  [expr {$hub_middle + 2}] 0.192
+place_row $clocks M5 south 0 [expr {$hub_middle - 0.96}] 0.960 $m5_keep_out
+set last0 [place_row [lreverse [port_names {mesh0_valid mesh0_ready mesh0_hdr* mesh0_data*}]] M5 south 0 \
+  [expr {$hub_middle - 2}] -0.144 $m5_keep_out]
+set last1 [place_row [port_names {mesh1_valid mesh1_ready mesh1_hdr* mesh1_data*}] M5 south 0 \
+  [expr {$hub_middle + 2}] 0.144 $m5_keep_out]
+if { $last0 < $hub_left + 1 || $last1 > $hub_right - 1 } {
+  utl::error FLW 960 [format "Mesh port 0 and 1 pins span x %.3f to %.3f um, past the hub (%.3f to %.3f um)." \
+    $last0 $last1 $hub_left $hub_right]
+}
+utl::report [format "Mesh port 0 and 1 pins span x %.3f to %.3f um" $last0 $last1]
 
 # Mesh ports 2 and 3 on the right edge of the hub arm, one a layer
 # Each port spreads over the arm's height: with both packed into 34 um of a
@@ -118,7 +149,7 @@ utl::report [format "Mesh port 2 pins end at y %.3f um, port 3 at %.3f um" $last
 
 # APB, sideband, resets and test at the left end of the bottom edge
 set control [port_names {presetn apb_* sb_* rst_core_n test_mode scan_en scan_in* scan_out*}]
-place_row $control M5 south 0 4 0.384
+place_row $control M5 south 0 4 0.384 $m5_keep_out
 
 # Every port placed once
 set placed [concat $data_lane $header_lane $clocks $control \

@@ -219,3 +219,6 @@ foreach net {VDD VSS} {
   }
 }
 utl::report "Added $added via stacks from M5 to the edge rails."
+
+# Pins against the finished grid
+source [file join [file dirname $::env(POST_PDN_TCL)] pin_strap_check.tcl]
