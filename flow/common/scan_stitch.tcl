@@ -282,6 +282,56 @@ foreach position $free {
 # logic, fails hold across such a gap. Each gated branch therefore stands in
 # its chain as one run, entered at the curve's index of its centre; flops that
 # no gate clocks keep their own index. Within a run, the curve's order holds.
+# Orders a slice of members so that the nearer end takes the chain's entry, and
+# finds the flop that ends the chain: at the tile the member nearest its scan
+# output, whose followers come back in reverse, because the port's output delay
+# against clk_core leaves that wire little of the cycle. The bank's scan outputs
+# are timed against scan_clk alone, so its chains keep the curve's order and end
+# on the last member. That flop must drive no port, since the port needs a net of
+# its own, and a gated run is folded only where it stays whole. Returns the
+# piece, its branches and the end's index, or -1.
+proc scan_piece_end { slice start end } {
+  set piece [lmap member $slice {lindex $member 1}]
+  set branches [lmap member $slice {lindex $member 2}]
+  set forward [expr {[scan_distance $start [scan_center [lindex $piece 0]]] + [scan_distance [scan_center [lindex $piece end]] $end]}]
+  set backward [expr {[scan_distance $start [scan_center [lindex $piece end]]] + [scan_distance [scan_center [lindex $piece 0]] $end]}]
+  if { $backward < $forward } {
+    set piece [lreverse $piece]
+    set branches [lreverse $branches]
+  }
+
+  set near_output [expr {[info exists ::env(SCAN_END_NEAR_OUTPUT)] && $::env(SCAN_END_NEAR_OUTPUT)}]
+  set last -1
+  set nearest 0
+  set tail [lindex $branches end]
+  for { set k 0 } { $k < [llength $piece] } { incr k } {
+    set flop [lindex $piece $k]
+    set net [[$flop findITerm QN] getNet]
+    if { $net ne "NULL" && [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    if { !$near_output } {
+      set last $k
+      continue
+    }
+    # The output stages of mesh ports 2 and 3 move to the end of the hub arm after
+    # this step (place_arm.tcl), far from the scan outputs.
+    if { [regexp {^u_crossbar\.g_port\\?\[[23]\\?\]\.u_output\.} [$flop getName]] } {
+      continue
+    }
+    set branch [lindex $branches $k]
+    if { $k > 0 && $branch ne "" && $branch eq [lindex $branches $k-1] && $branch ne $tail } {
+      continue
+    }
+    set distance [scan_distance [scan_center $flop] $end]
+    if { $last < 0 || $distance < $nearest } {
+      set last $k
+      set nearest $distance
+    }
+  }
+  return [list $piece $branches $last]
+}
+
 set lines {}
 dict for {tree members} $trees {
   set sums [dict create]
@@ -336,62 +386,38 @@ dict for {tree members} $trees {
       utl::error FLW 957 "Chain [lindex $chains $rank 0] would hold $share($rank) flops of this level."
     }
   }
+  # A piece with no flop that can end its chain (every one drives a port, lies
+  # inside a gated run or is a mesh output stage) takes the next members of the
+  # curve until it has one, and the next piece gives them up. The output stages
+  # of mesh ports 2 and 3 are four gated runs side by side on the curve, which
+  # filled chain 5's whole piece in r30's first placement.
+  set carry 0
+  set remaining [llength $ordered]
   foreach item $ordered {
     set position [lindex $item 1]
     lassign [lindex $chains $position] index output head start tree from length
-    set slice [lrange $members $first [expr {$first + $share($position) - 1}]]
-    set piece [lmap member $slice {lindex $member 1}]
-    set branches [lmap member $slice {lindex $member 2}]
-    incr first $share($position)
-
-    # the nearer end of the piece takes the chain's entry
-    set end [scan_center $output]
-    set forward [expr {[scan_distance $start [scan_center [lindex $piece 0]]] + [scan_distance [scan_center [lindex $piece end]] $end]}]
-    set backward [expr {[scan_distance $start [scan_center [lindex $piece end]]] + [scan_distance [scan_center [lindex $piece 0]] $end]}]
-    if { $backward < $forward } {
-      set piece [lreverse $piece]
-      set branches [lreverse $branches]
+    incr remaining -1
+    set size [expr {$share($position) - $carry}]
+    if { $size < 1 } {
+      utl::error FLW 957 "Chain $index would hold $size flops of this level after the previous piece's end."
     }
-
-    # At the tile the chain ends on the member nearest its scan output, and the
-    # members beyond it follow in reverse, because the port's output delay against
-    # clk_core leaves that wire little of the cycle. The bank's scan outputs are
-    # timed against scan_clk alone, so its chains keep the curve's order and end on
-    # the last member. That flop must drive no port, since the port needs a net of
-    # its own, and a gated run is folded only where it stays whole.
-    set near_output [expr {[info exists ::env(SCAN_END_NEAR_OUTPUT)] && $::env(SCAN_END_NEAR_OUTPUT)}]
-    set last -1
-    set nearest 0
-    set tail [lindex $branches end]
-    for { set k 0 } { $k < [llength $piece] } { incr k } {
-      set flop [lindex $piece $k]
-      set net [[$flop findITerm QN] getNet]
-      if { $net ne "NULL" && [llength [$net getBTerms]] > 0 } {
-        continue
+    while { 1 } {
+      set slice [lrange $members $first [expr {$first + $size - 1}]]
+      lassign [scan_piece_end $slice $start [scan_center $output]] piece branches last
+      if { $last >= 0 || $remaining == 0 || $first + $size >= [llength $members] } {
+        break
       }
-      if { !$near_output } {
-        set last $k
-        continue
-      }
-      # The output stages of mesh ports 2 and 3 move to the end of the hub arm after
-      # this step (place_arm.tcl), far from the scan outputs.
-      if { [regexp {^u_crossbar\.g_port\\?\[[23]\\?\]\.u_output\.} [$flop getName]] } {
-        continue
-      }
-      set branch [lindex $branches $k]
-      if { $k > 0 && $branch ne "" && $branch eq [lindex $branches $k-1] && $branch ne $tail } {
-        continue
-      }
-      set distance [scan_distance [scan_center $flop] $end]
-      if { $last < 0 || $distance < $nearest } {
-        set last $k
-        set nearest $distance
-      }
+      incr size
     }
     if { $last < 0 } {
       utl::error FLW 958 "No flop of chain $index can end it: each drives a port, lies inside a gated run or is a mesh output stage."
     }
-    if { $near_output } {
+    set carry [expr {$size - ($share($position) - $carry)}]
+    if { $carry > 0 } {
+      utl::report "Scan: chain $index takes $carry more flops of the curve to reach a flop that can end it."
+    }
+    incr first $size
+    if { [info exists ::env(SCAN_END_NEAR_OUTPUT)] && $::env(SCAN_END_NEAR_OUTPUT) } {
       set piece [concat [lrange $piece 0 $last-1] [lreverse [lrange $piece $last end]]]
     } else {
       set piece [concat [lreplace $piece $last $last] [list [lindex $piece $last]]]
