@@ -98,7 +98,8 @@ handoff-check: handoff
 	exit $$status
 
 # The check must fail on a Liberty file without one pin, on a LEF with one pin off its edge, on Liberty
-# files whose supplies are plain pins and on Liberty files with the late clock-to-output arcs alone.
+# files whose supplies are plain pins, on Liberty files with the late clock-to-output arcs alone and on
+# the tile's Liberty files without the wire between driver and port in the load dependence of their arcs.
 handoff-check-test: handoff
 	mkdir -p $(HANDOFF_CHECK)
 	for fault in liberty_pin lef_pin liberty_supply liberty_early; do \
@@ -107,10 +108,17 @@ handoff-check-test: handoff
 	    HANDOFF_RESULTS=$(FLOW_BUILD)/sf_bank/results HANDOFF_SCRATCH=$(HANDOFF_CHECK)/$$fault \
 	    $(OPENROAD) -no_init -threads 2 -exit scripts/handoff_check.tcl > $(HANDOFF_CHECK)/$$fault.log 2>&1 || exit 1; \
 	done
+	tests/cases/handoff_bad_views.py $(HANDOFF)/sf_tile sf_tile liberty_wire $(HANDOFF_CHECK)/liberty_wire/sf_tile \
+	  $(FLOW_BUILD)/sf_tile/views/model
+	! HANDOFF_LEVEL=sf_tile HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_CHECK)/liberty_wire/sf_tile \
+	  HANDOFF_BANK_DIR=$(HANDOFF)/sf_bank HANDOFF_RESULTS=$(FLOW_BUILD)/sf_tile/results \
+	  HANDOFF_SCRATCH=$(HANDOFF_CHECK)/liberty_wire \
+	  $(OPENROAD) -no_init -threads 2 -exit scripts/handoff_check.tcl > $(HANDOFF_CHECK)/liberty_wire.log 2>&1
 	grep "^handoff sf_bank slow pins: MISS.*msg_valid is not in the Liberty" $(HANDOFF_CHECK)/liberty_pin.log
 	grep "^handoff sf_bank slow edges: MISS.*msg_valid at .* is off the edge" $(HANDOFF_CHECK)/lef_pin.log
 	grep "^handoff sf_bank slow supplies: MISS.*VDD is a plain input pin" $(HANDOFF_CHECK)/liberty_supply.log
 	grep "^handoff sf_bank slow timing: MISS.*output hold [1-9][0-9]* of" $(HANDOFF_CHECK)/liberty_early.log
+	grep "^handoff sf_tile slow timing: MISS.*output setup [1-9][0-9]* of" $(HANDOFF_CHECK)/liberty_wire.log
 
 # Tables of the integration notes from the tile's routed database (make integration-tables RUN=name)
 integration-tables:

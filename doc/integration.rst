@@ -56,6 +56,15 @@ merges two timing groups of the same pins and role unless their ``sdf_cond`` dif
 The tile reads the bank's views in the same way, in its flow and in sign-off: its constraints derate cell and
 wire delays by 5% and leave the checks alone.
 
+``write_timing_model`` gives a clock-to-output arc the arrival at the port with no load on it, the wire inside
+the level included, and charges any further load to the driving cell as if it sat on the driver's pin. Behind a
+long wire the driver sees little of that load, and the wire's own delay grows with it instead. The abstract step
+therefore times every output again with the constraints' load (5 fF) and measures the arrivals at the driving
+pin and at the port. Each table keeps the arrival without load, follows the driving cell's curve scaled to the
+driver's measured share, and adds the growth of the wire's delay in proportion to the load. The late table takes
+the late arrivals and the early table the early ones. At the constraints' load an arc therefore gives the routed
+arrival, and at other loads it is an extrapolation.
+
 The hand-off check (``scripts/handoff_check.tcl``) reads each level's LEF and Liberty from the hand-off folder in
 a fresh OpenROAD process, with the kit's technology and cell LEFs. It checks that every LEF pin is in the Liberty
 with the same direction and bus width, that the supplies are ``pg_pin`` groups with a voltage and that every
@@ -270,7 +279,7 @@ What the views leave out
 ------------------------
 
 The hand-off check was run on ``r19a``'s routed databases with views written again by the current abstract
-step, at SS and FF for both levels (``r19a``'s own hand-off folder failed on supplies and timing at every
+step, at SS, TT and FF for both levels (``r19a``'s own hand-off folder failed on supplies and timing at every
 corner, because its Liberty files had no ``pg_pin`` groups, no derate and one clock-to-output table). The pins,
 supplies and pin edges of both levels pass. The timing compares the port slacks of the views, derated as a
 user derates them, with those of the routed level.
@@ -280,25 +289,31 @@ user derates them, with those of the routed level.
    ===========  =======  ===========  ==========  ============  ===========  =======
    level        corner   input setup  input hold  output setup  output hold  result
    ===========  =======  ===========  ==========  ============  ===========  =======
-   ``sf_bank``  slow     -0.0         -0.0        +1.9          -1.5         pass
-   ``sf_bank``  fast     -0.0         +0.0        +1.6          -1.3         pass
-   ``sf_tile``  slow     +0.0         +0.0        +8.0          -7.3         miss
-   ``sf_tile``  fast     -0.0         -0.0        +10.3         -9.0         miss
+   ``sf_bank``  slow     -0.0         -0.0        +0.0          -0.0         pass
+   ``sf_bank``  typical  +0.0         -0.0        +0.0          -0.0         pass
+   ``sf_bank``  fast     -0.0         +0.0        +0.0          +0.0         pass
+   ``sf_tile``  slow     +0.0         +0.0        +0.0          -0.0         pass
+   ``sf_tile``  typical  -0.0         -0.0        +0.0          -0.0         pass
+   ``sf_tile``  fast     -0.0         -0.0        +0.0          -0.0         pass
    ===========  =======  ===========  ==========  ============  ===========  =======
 
-A positive figure means that the view promises more slack than the routed level has. The tile misses on a few outputs with long port wires inside the tile (10 of 3,548 port slacks at
-SS and 21 at FF, ``mesh1_valid`` the largest with about 20 fF of wire), because the model lumps that wire at its
-driver. Its inputs agree exactly.
+A positive figure means that the view promises more slack than the routed level has. Every difference rounds to
+0.0 ps, because the output arcs are measured at the load that the check uses (section Hand-off). At 5 fF the
+check therefore tests the chain from the routed arrival to a timer reading the view (the derates, the early arcs
+and the clock tree paths), not the extrapolation to other loads. Without the wire's growth the tile's views miss
+again (``make handoff-check-test``). ``mesh1_valid`` is the largest case. Its wire of about 20 fF delays it by
+40.7 ps at SS without load and by 57.2 ps with 5 fF, while its driver's pin moves by 0.8 ps, where the driving
+cell's own table gives 9.7 ps.
 
 These limits of the timing views remain:
 
-* An input-to-output arc keeps the late delay alone, which is optimistic for hold at the receiver. The tile has
-  317 of them, from the APB address, select, enable and write inputs to ``apb_prdata`` and ``apb_pslverr``,
-  and from ``test_mode`` to ``sb_park_ack`` and ``sb_sf_pwr_en``. The check times only ``clk_core`` paths,
-  which use none of them.
-* The views are checked at the constraints' load of 5 fF on every output. ``write_timing_model`` takes the
-  load dependence from the driving cell's own table with the port wire lumped at the driver, so the arcs
-  drift from the routed delay at other loads, most on outputs with long port wires.
+* An input-to-output arc keeps the late delay alone, which is optimistic for hold at the receiver, and the
+  load dependence that ``write_timing_model`` gives it. The tile has 317 of them, from the APB address, select,
+  enable and write inputs to ``apb_prdata`` and ``apb_pslverr``, and from ``test_mode`` to ``sb_park_ack`` and
+  ``sb_sf_pwr_en``. The check times only ``clk_core`` paths, which use none of them.
+* The clock-to-output arcs are measured at the constraints' load of 5 fF on every output and extrapolated to
+  other loads, the wire's growth in a straight line. Their transition tables are still those of the driving
+  cell with the whole load on its pin, and they were not compared with the routed slew at the port.
 * The arcs of ``pclk`` and ``scan_clk`` are written in the same way as those of ``clk_core``, but the check
   times only ``clk_core``.
 

@@ -21,11 +21,14 @@ rename ::flow_set_input_delay ::set_input_delay
 rename ::set_output_delay {}
 rename ::flow_set_output_delay ::set_output_delay
 
-if { $stage eq "6_final" } {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-} else {
-  estimate_parasitics -placement
+proc annotate_parasitics { } {
+  if { $::stage eq "6_final" } {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  } else {
+    estimate_parasitics -placement
+  }
 }
+annotate_parasitics
 if { $design_stage >= 4 } {
   set_propagated_clock [all_clocks]
 }
@@ -178,14 +181,14 @@ dict for {key margin} $derated_margins {
   puts $figures [format "margin %s %.5f" [join $key] $margin]
 }
 
-# Early and late clock-to-output arrival of every output, once with the derates
-# and once without. The model keeps the late arrival alone, without its
+# Early and late clock-to-output arrival at a pin of every output net, with and
+# without the derates. The model keeps the late arrival alone, without its
 # derate, and its user would take that for hold as well.
-proc output_arrivals { } {
+proc output_arrivals { pins } {
   sta::find_requireds
   set arrivals [dict create]
-  foreach port [all_outputs] {
-    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  dict for {port_name pin} $pins {
+    set vertex [lindex [$pin vertices] 0]
     foreach output_rf {rise fall} {
       foreach min_max {min max} {
         set iterator [$vertex path_iterator $output_rf $min_max]
@@ -199,7 +202,7 @@ proc output_arrivals { } {
           set edge_time [lindex [dict get $::clock_edges $clock_name] [expr {$edge_rf eq "rise" ? 0 : 1}]]
           set arrival [expr {[$path arrival] * 1e12 - $edge_time}]
           foreach source [dict get $::clock_sources $clock_name] {
-            set key [list [get_full_name $port] $source $edge_rf $output_rf $min_max]
+            set key [list $port_name $source $edge_rf $output_rf $min_max]
             if { ![dict exists $arrivals $key]
                  || ($min_max eq "min" && $arrival < [dict get $arrivals $key])
                  || ($min_max eq "max" && $arrival > [dict get $arrivals $key]) } {
@@ -213,13 +216,47 @@ proc output_arrivals { } {
   }
   return $arrivals
 }
-set derated_arrivals [output_arrivals]
+
+# Driving pin of every output, for the delay of the wire inside the level
+set port_pins [dict create]
+set driver_pins [dict create]
+foreach port [all_outputs] {
+  set port_name [get_full_name $port]
+  dict set port_pins $port_name [sta::get_port_pin $port]
+  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      dict set driver_pins $port_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      break
+    }
+  }
+}
+
+# The model times the outputs without their loads. After a port's load changes,
+# OpenROAD does not time the port net with both the new load and its parasitics
+# until the parasitics are read again, so every change of the loads is followed
+# by the parasitics.
+set_load -pin_load 0 [all_outputs]
+annotate_parasitics
+set derated_arrivals [output_arrivals $port_pins]
+set derated_driver_arrivals [output_arrivals $driver_pins]
 
 # The level's global derates, which a user of the view applies to its delays
 set channel [open $sdc_file]
+set derate_lines {}
+set load_lines {}
+set output_loads [dict create]
 foreach line [split [read $channel] \n] {
   if { [regexp {^set_timing_derate(?: -cell_delay)? -(early|late)(?: -cell_delay)? ([0-9.]+)$} $line -> early_late factor] } {
     puts $figures "derate $early_late $factor"
+  }
+  if { [regexp {^set_timing_derate } $line] } {
+    lappend derate_lines $line
+  }
+  if { [regexp {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]+)\}\]$} $line -> load pattern] } {
+    lappend load_lines $line
+    foreach port [get_ports $pattern] {
+      dict set output_loads [get_full_name $port] $load
+    }
   }
 }
 close $channel
@@ -237,14 +274,34 @@ dict for {key margin} [input_margins $sample] {
 }
 sta::set_use_default_arrival_clock $default_clock
 
-set nominal_arrivals [output_arrivals]
+set nominal_arrivals [output_arrivals $port_pins]
+
+# Arrivals again with the derates and the constraints' loads on the outputs, for
+# the share of the load that the wire between driver and port adds
+foreach line [concat $derate_lines $load_lines] {
+  eval $line
+}
+annotate_parasitics
+set loaded_arrivals [output_arrivals $port_pins]
+set loaded_driver_arrivals [output_arrivals $driver_pins]
+
 dict for {key arrival} $nominal_arrivals {
   lassign $key port source edge_rf output_rf min_max
-  if { $min_max eq "min" } {
-    set late_key [list $port $source $edge_rf $output_rf max]
-    puts $figures [format "output %s %s %s %s %.5f %.5f %.5f %.5f" $port $source $edge_rf $output_rf \
-      [dict get $derated_arrivals $key] [dict get $derated_arrivals $late_key] $arrival [dict get $nominal_arrivals $late_key]]
+  if { $min_max ne "min" } {
+    continue
   }
+  set late_key [list $port $source $edge_rf $output_rf max]
+  set head "$port $source $edge_rf $output_rf"
+  puts $figures [format "output %s %.5f %.5f %.5f %.5f" $head \
+    [dict get $derated_arrivals $key] [dict get $derated_arrivals $late_key] $arrival [dict get $nominal_arrivals $late_key]]
+  if { ![dict exists $derated_driver_arrivals $key] || ![dict exists $output_loads $port] } {
+    continue
+  }
+  puts $figures [format "driver %s %.5f %.5f" $head \
+    [dict get $derated_driver_arrivals $key] [dict get $derated_driver_arrivals $late_key]]
+  puts $figures [format "loaded %s %s %.5f %.5f %.5f %.5f" $head [dict get $output_loads $port] \
+    [dict get $loaded_driver_arrivals $key] [dict get $loaded_driver_arrivals $late_key] \
+    [dict get $loaded_arrivals $key] [dict get $loaded_arrivals $late_key]]
 }
 close $figures
 

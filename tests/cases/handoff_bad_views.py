@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Bad hand-off views for the hand-off check: one fault in a copy of a level's LEF and Liberty files.
 
-    handoff_bad_views.py VIEWS_DIR LEVEL FAULT BAD_DIR
+    handoff_bad_views.py VIEWS_DIR LEVEL FAULT BAD_DIR [MODEL_DIR]
 
 Faults: liberty_pin (one pin group taken out of every Liberty file), lef_pin (one pin's shapes
 moved 5 um into the block, off its edge), liberty_supply (every Liberty file as write_timing_model
 leaves it, with its supplies as plain input pins and no related supplies), liberty_early (every
-clock-to-output arc with its late table alone). The pin is the first single-bit port of PINS below."""
+clock-to-output arc with its late table alone), liberty_wire (every clock-to-output table with the
+load dependence of write_timing_model's file in MODEL_DIR, so without the wire to the port, and
+the same arrival at the pin's own capacitance). The pin is the first single-bit port of PINS below."""
 
 import pathlib
 import re
@@ -16,6 +18,7 @@ import sys
 PINS = {"sf_bank": "msg_valid", "sf_tile": "mesh0_valid"}
 
 views, level, fault, bad = sys.argv[1:5]
+model = pathlib.Path(sys.argv[5]) if len(sys.argv) > 5 else None
 views = pathlib.Path(views)
 bad = pathlib.Path(bad)
 pin = PINS[level]
@@ -106,6 +109,63 @@ def late_arcs_only(text):
     return "\n".join(out)
 
 
+def clock_to_output_tables(text):
+    """Position, load axis and values of every clock-to-output table, by pin, clock, role and table."""
+    tables = {}
+    capacitances = {}
+    pin_name = clock = role = None
+    lines = text.split("\n")
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        match = re.match(r'pin\("(.*)"\) \{$', stripped)
+        if match:
+            pin_name = match.group(1)
+        match = re.match(r"capacitance : ([-0-9.eE+]+);", stripped)
+        if match and pin_name:
+            capacitances[pin_name] = float(match.group(1))
+        if stripped == "timing() {":
+            clock = role = None
+        match = re.match(r'related_pin : "([^"]*)";', stripped)
+        if match:
+            clock = match.group(1)
+        match = re.match(r"timing_type : (\w+);", stripped)
+        if match:
+            role = match.group(1)
+        if stripped == 'sdf_cond : "early";':
+            role += " early"
+        match = re.match(r"(cell_rise|cell_fall)\(", stripped)
+        if match and role and role.split()[0] in ("rising_edge", "falling_edge"):
+            axis = re.search(r'"([^"]*)"', lines[index + 1]).group(1)
+            values = re.search(r'"([^"]*)"', lines[index + 2]).group(1)
+            key = (pin_name, clock, role, match.group(1))
+            tables.setdefault(key, (index + 2, [float(value) for value in axis.split(",")],
+                                    [float(value) for value in values.split(",")]))
+    return lines, tables, capacitances
+
+
+def interpolate(loads, values, load):
+    index = 1
+    while index < len(loads) - 1 and loads[index] < load:
+        index += 1
+    low, high = loads[index - 1], loads[index]
+    return values[index - 1] + (values[index] - values[index - 1]) * (load - low) / (high - low)
+
+
+def lumped_arcs(text, model_text):
+    lines, tables, capacitances = clock_to_output_tables(text)
+    model_tables = clock_to_output_tables(model_text)[1]
+    for (pin_name, clock, role, kind), (position, loads, values) in tables.items():
+        model_key = (pin_name, clock, role.split()[0], kind)
+        if model_key not in model_tables:
+            sys.exit(f"no {kind} of {pin_name} from {clock} in the model")
+        model_loads, model_values = model_tables[model_key][1:]
+        capacitance = capacitances[pin_name]
+        offset = interpolate(loads, values, capacitance) - interpolate(model_loads, model_values, capacitance)
+        lumped = ",".join(f"{interpolate(model_loads, model_values, load) + offset:.5f}" for load in loads)
+        lines[position] = re.sub(r'"[^"]*"', f'"{lumped}"', lines[position], count=1)
+    return "\n".join(lines)
+
+
 if fault == "liberty_pin":
     shutil.copy(lef, bad / lef.name)
     for lib in libs:
@@ -120,6 +180,19 @@ elif fault in ("liberty_supply", "liberty_early"):
     for lib in libs:
         text = lib.read_text()
         changed = change(text)
+        if changed == text:
+            sys.exit(f"{fault}: nothing to change in {lib}")
+        (bad / lib.name).write_text(changed)
+elif fault == "liberty_wire":
+    if model is None:
+        sys.exit("liberty_wire needs the folder of write_timing_model's files")
+    shutil.copy(lef, bad / lef.name)
+    for lib in libs:
+        model_lib = model / lib.name
+        if not model_lib.exists():
+            sys.exit(f"no {model_lib}")
+        text = lib.read_text()
+        changed = lumped_arcs(text, model_lib.read_text())
         if changed == text:
             sys.exit(f"{fault}: nothing to change in {lib}")
         (bad / lib.name).write_text(changed)

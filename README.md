@@ -72,8 +72,9 @@ The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
 gate netlists of both levels, and the UPF names every clamp and is read against the final netlists. The hand-off
 views now carry their supplies, setup and hold margins with the levels' derates and early clock-to-output
-arcs. Checked against `r19a`'s routed databases (`make handoff-check`) the bank's views pass and the tile's miss
-by up to 10.3 ps on outputs. Flat timing now reads each net across a bank's edge whole, and the hand-off IR drop
+arcs, and each clock-to-output arc carries the growth with load of the wire between its driver and the port.
+Checked against `r19a`'s routed databases (`make handoff-check`, views written again by the current abstract
+step) both levels' views pass at SS, TT and FF; the tile's missed by up to 10.3 ps before that change. Flat timing now reads each net across a bank's edge whole, and the hand-off IR drop
 of both levels added is an own check (`make ir-handoff`). The integration notes are in `doc/integration.rst`.
 Every open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen from commit 909f969
 on (see the specification, section Verification).
