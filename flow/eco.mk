@@ -14,7 +14,7 @@ flow_eco_run = $(call flow_eco,$(1),$(2)) run \
   RUN_SCRIPT=$(FLOW_REPO)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
   FLOW_ECO_SOURCE=$(FLOW_BUILD)/$(1)/results
 
-.PHONY: bank-eco tile-eco
+.PHONY: bank-eco tile-eco tile-eco-take
 
 # The ECO writes 6_1_fill.odb and .sdc, and the stock final report and GDS
 # steps make 6_final.* from them. Routing that ends with violations writes
@@ -31,3 +31,18 @@ tile-eco: $(FLOW_TILE_RESULTS)/6_final.odb
 	cp $(FLOW_TILE_ECO)/results/6_1_fill.sdc $(FLOW_TILE_ECO)/results/6_final.sdc
 	$(call flow_eco,sf_tile,$(FLOW_TILE_ECO)) BANK_VIEWS=$(FLOW_BUILD)/sf_bank/views \
 	  ADDITIONAL_GDS=$(FLOW_BUILD)/sf_bank/results/6_final.gds do-6_report do-gds
+
+# The ECO's database taken as the tile's final one, for the views, the hand-off
+# and sign-off ('make signoff TILE_ROUTED=tile-eco-take'). The flow's own final
+# files are kept beside it as 6_final_flow.*.
+TILE_FINAL_FILES = odb gds v spef sdc def
+
+tile-eco-take: tile-final
+	$(MAKE) --no-print-directory tile-eco
+	for ext in $(TILE_FINAL_FILES); do \
+	  test -f $(FLOW_TILE_ECO)/results/6_final.$$ext || { echo "ECO left no 6_final.$$ext"; exit 1; }; \
+	done
+	for ext in $(TILE_FINAL_FILES); do \
+	  cp $(FLOW_TILE_RESULTS)/6_final.$$ext $(FLOW_TILE_RESULTS)/6_final_flow.$$ext; \
+	  cp $(FLOW_TILE_ECO)/results/6_final.$$ext $(FLOW_TILE_RESULTS)/6_final.$$ext; \
+	done

@@ -162,8 +162,8 @@ Detailed routing
      - 11.2
 
 ``r24`` was stopped in its eleventh iteration, 3 h 20 min after it started, since it had no chance to end within
-the working time and its floorplan had been replaced. The router writes its marker file only when it ends, so
-the remaining markers were not read. ``r25c``'s detailed routing, on its own global route at 7 threads, left
+the working time and its floorplan had been replaced. The router also writes a marker file every fifth iteration;
+the one of its fifth iteration was left and has not been read. ``r25c``'s detailed routing, on its own global route at 7 threads, left
 59,480 violations after its first iteration and 18,394 after its second (``r22`` and ``r24``: 76,078 and
 36,398), and was stopped in its third with the working time.
 

@@ -151,8 +151,8 @@ Iterations 2 to 13 took 44 minutes together, and the later ones 1 to 3 minutes e
 left were 82 M5 spacing, 14 end-of-line (13 on M4), 5 shorts (3 on M6), 3 other spacing and one V4 cut spacing,
 and after iteration 19 the 152 left were 87 M5 spacing, 49 end-of-line (46 on M4), 8 other spacing, 5 V4 cut
 spacing and 3 shorts. The count stalled near 100 from iteration 7 on, and the router's later rip-up
-rounds raised it again. The router writes its marker file only when it ends, so their places have not been
-read. The run was stopped in iteration 26 when the work was landed, so it has no routed database.
+rounds raised it again. Their places were read later from the marker files that the router writes every fifth
+iteration: nearly all lie between signal pins and the M5 supply straps (``r30_tile_pins_and_route.rst``). The run was stopped in iteration 26 when the work was landed, so it has no routed database.
 
 Where the tile still misses
 ---------------------------
