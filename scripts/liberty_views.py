@@ -176,12 +176,25 @@ def clock_to_output(timing, pin, capacitance, clock, edge):
             if output_rf is None:
                 continue
             key = (pin, clock, edge, output_rf)
-            for figures, kind in ((outputs, "clock-to-output arrival"), (drivers, "driver arrival"),
-                                  (loaded, "arrival with load")):
-                if key not in figures:
-                    fail(f"no {kind} for {' '.join(key)}")
+            if key not in outputs:
+                fail(f"no clock-to-output arrival for {' '.join(key)}")
             used_outputs.add(key)
             factor = derates[early_late]
+            if not drivers:
+                # placed views: the model's tables, moved by the derate beyond the user's global one
+                early_derated, late_derated, early, late = outputs[key]
+                shift = (early_derated if early_late == "early" else late_derated) / factor - late
+                if early_late == "late":
+                    late_shifts.append(shift)
+                for index, line in enumerate(table.items):
+                    match = re.match(r'(\s*values\(")([^"]*)("\);)', line) if isinstance(line, str) else None
+                    if match:
+                        values = [float(value) + shift for value in match.group(2).split(",")]
+                        table.items[index] = match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(3)
+                continue
+            for figures, kind in ((drivers, "driver arrival"), (loaded, "arrival with load")):
+                if key not in figures:
+                    fail(f"no {kind} for {' '.join(key)}")
             port_bare = outputs[key][side] / factor
             driver_bare = drivers[key][side] / factor
             load = loaded[key][0]
@@ -296,7 +309,10 @@ for key in sorted((set(outputs) | set(drivers) | set(loaded)) - used_outputs):
 
 with open(out_path, "w") as channel:
     channel.write("\n".join(library.lines()) + "\n")
-if late_shifts:
+if late_shifts and not wire_steps:
+    print(f"liberty_views.py: {out_path}: late clock-to-output tables moved by {min(late_shifts):+.1f} to "
+          f"{max(late_shifts):+.1f} ps for the derates beyond the global one; the model's slope kept (placed view)")
+elif late_shifts:
     largest, largest_pin = max(wire_steps)
     print(f"liberty_views.py: {out_path}: late clock-to-output tables moved by {min(late_shifts):+.1f} to "
           f"{max(late_shifts):+.1f} ps for the derates beyond the global one; the model's arcs at their pin "

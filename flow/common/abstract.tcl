@@ -234,9 +234,15 @@ foreach port [all_outputs] {
 # The model times the outputs without their loads. After a port's load changes,
 # OpenROAD does not time the port net with both the new load and its parasitics
 # until the parasitics are read again, so every change of the loads is followed
-# by the parasitics.
-set_load -pin_load 0 [all_outputs]
-annotate_parasitics
+# by the parasitics. The split of each arc's load dependence between driver and
+# wire needs extracted parasitics: on the placement estimate the arrival without
+# load came 15 ps off the model's (the bank's bist_done, r30's placed bank), so
+# the placed views keep the model's slope.
+set wire_split [expr {$stage eq "6_final"}]
+if { $wire_split } {
+  set_load -pin_load 0 [all_outputs]
+  annotate_parasitics
+}
 set derated_arrivals [output_arrivals $port_pins]
 set derated_driver_arrivals [output_arrivals $driver_pins]
 
@@ -278,12 +284,14 @@ set nominal_arrivals [output_arrivals $port_pins]
 
 # Arrivals again with the derates and the constraints' loads on the outputs, for
 # the share of the load that the wire between driver and port adds
-foreach line [concat $derate_lines $load_lines] {
-  eval $line
+if { $wire_split } {
+  foreach line [concat $derate_lines $load_lines] {
+    eval $line
+  }
+  annotate_parasitics
+  set loaded_arrivals [output_arrivals $port_pins]
+  set loaded_driver_arrivals [output_arrivals $driver_pins]
 }
-annotate_parasitics
-set loaded_arrivals [output_arrivals $port_pins]
-set loaded_driver_arrivals [output_arrivals $driver_pins]
 
 dict for {key arrival} $nominal_arrivals {
   lassign $key port source edge_rf output_rf min_max
@@ -294,7 +302,7 @@ dict for {key arrival} $nominal_arrivals {
   set head "$port $source $edge_rf $output_rf"
   puts $figures [format "output %s %.5f %.5f %.5f %.5f" $head \
     [dict get $derated_arrivals $key] [dict get $derated_arrivals $late_key] $arrival [dict get $nominal_arrivals $late_key]]
-  if { ![dict exists $derated_driver_arrivals $key] || ![dict exists $output_loads $port] } {
+  if { !$wire_split || ![dict exists $derated_driver_arrivals $key] || ![dict exists $output_loads $port] } {
     continue
   }
   puts $figures [format "driver %s %.5f %.5f" $head \
