@@ -10,7 +10,7 @@ include scripts/checks/checks.mk
 include scripts/scan/scan.mk
 
 .PHONY: ci scan-ci checks-ci lock bench early early-bank early-tile floorplan-check floorplan-check-tile model upf-check handoff flat-timing flat-timing-test signoff signoff-bank signoff-tile
-.PHONY: handoff-check handoff-check-test integration-tables
+.PHONY: handoff-check handoff-check-views handoff-check-test integration-tables
 
 # CI: lock, design, bench, mutants and coverage at both levels, the bank through placement, early checks,
 # and the own checks that run on the placed bank or the synthesized tile, each with its planted fault
@@ -83,6 +83,11 @@ handoff: bank-views tile-views
 HANDOFF_CHECK = build/checks/handoff
 
 handoff-check: handoff
+	$(MAKE) --no-print-directory handoff-check-views
+
+# The check alone, on the views that 'make handoff' wrote last. The tile's sign-off builds them once ahead of
+# its own checks; as a prerequisite here they were written again, six views one after another.
+handoff-check-views:
 	mkdir -p $(HANDOFF_CHECK)
 	status=0; \
 	for level in sf_bank sf_tile; do \
@@ -177,7 +182,7 @@ signoff-bank: bank-views
 signoff-tile: handoff
 	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) AFTER_SIGNOFF=ir-handoff scripts/signoff_level.sh sf_tile floorplan-check-final-tile scan-sim-tile xsim-reset-rtl \
 	  xsim-reset-gates xsim-power clamp-trace slvt-share utilization channels clock-skew flat-timing upf-final \
-	  handoff-check
+	  handoff-check-views
 
 # The bank's sign-off run goes side by side with the tile's flow, and views two at a time.
 signoff:
