@@ -82,11 +82,13 @@ handoff: bank-views tile-views
 # Hand-off check: each level's LEF and Liberty in build/handoff against its routed database, every corner
 HANDOFF_CHECK = build/checks/handoff
 
-handoff-check: handoff
+# The views are written three at a time, since the routed tile's take about 30 min a corner. The tile's
+# sign-off runs this among its own checks, beside its sign-off run, which does not read the views.
+handoff-check:
+	$(MAKE) --no-print-directory -j3 handoff
 	$(MAKE) --no-print-directory handoff-check-views
 
-# The check alone, on the views that 'make handoff' wrote last. The tile's sign-off builds them once ahead of
-# its own checks; as a prerequisite here they were written again, six views one after another.
+# The check alone, on the views that 'make handoff' wrote last
 handoff-check-views:
 	mkdir -p $(HANDOFF_CHECK)
 	status=0; \
@@ -172,17 +174,17 @@ FINAL_ARGS = NETLIST=$(FINAL_TILE)/6_final.v BANK_NETLIST=$(FINAL_BANK)/6_final.
   SCAN_BANK_LIB=$(FLOW_BUILD)/sf_bank/views/sf_bank_slow.lib
 
 # The bank's sign-off run goes beside the tile's placement, which keeps two or three threads busy, and the
-# tile's goes alone, so both take 14 threads.
+# tile's beside the tile's views, three threads, so both take 14 threads.
 SIGNOFF_FINAL_CORES ?= 14
 
 signoff-bank: bank-views
 	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) scripts/signoff_level.sh sf_bank floorplan-check-final-bank scan-sim-bank
 
 # The hand-off IR drop reads both levels' sign-off power runs, so it waits for the tile's run, which ends last.
-signoff-tile: handoff
+signoff-tile: bank-views $(TILE_ROUTED)
 	$(FINAL_ARGS) SIGNOFF_CORES=$(SIGNOFF_FINAL_CORES) AFTER_SIGNOFF=ir-handoff scripts/signoff_level.sh sf_tile floorplan-check-final-tile scan-sim-tile xsim-reset-rtl \
 	  xsim-reset-gates xsim-power clamp-trace slvt-share utilization channels clock-skew flat-timing upf-final \
-	  handoff-check-views
+	  handoff-check
 
 # The bank's sign-off run goes side by side with the tile's flow, and views two at a time.
 signoff:
