@@ -79,14 +79,13 @@ names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "ap
 reason = "every writable register field is bit 0 (CTRL.BIST_EN and CLEAR), and the other write data bits are reserved"
 
 # crossings
-# The scan entry comes first, so that the synchroniser entry of CTRL.BIST_EN and CLEAR does not take the
-# chain's end when one of their registers comes last.
+# The scan entry comes first, so that the synchroniser entry of CTRL.BIST_EN does not take the chain's end.
 [[crossing]]
 scheme = "static"
-from = ["u_apb_regs.bist_done_seen", "u_apb_regs.bist_fail_held", "u_apb_regs.clear_pending", "u_apb_regs.clear_req", "u_apb_regs.ctrl_bist_en"]
+from = ["u_apb_regs.ctrl_bist_en"]
 to = ["scan_out"]
 modes = ["func", "banks_off"]
-reason = "the pclk scan chain ends on scan_out[8], which only the tester strobes, in shift mode; in the functional modes the pin is idle. Chains are stitched by place, so any of the chain's 24 registers can come last (ctrl_bist_en in r30, a bit of bist_fail_held before)"
+reason = "the pclk scan chain ends on scan_out[8], which only the tester strobes, in shift mode; in the functional modes the pin is idle. Chains are stitched by place, and the chain's last register is u_apb_regs.ctrl_bist_en in r30 (a bit of bist_fail_held before); every name here must match a crossing, so a placement that ends the chain elsewhere needs this entry changed"
 
 [[crossing]]
 scheme = "synchroniser"
