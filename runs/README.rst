@@ -634,6 +634,32 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - not routed
      - 412.7 x 318.9
      - not taken, the RTL stays as committed
+   * - ``r30``
+     - both
+     - ``make signoff`` from a clean clone of ``1b47eba``, with the pin rows (``04abb04``) pulled in before the
+       tile's floorplan and the scan stitch fix (``1dded41``) after its first placement stopped; the tile's
+       sign-off run from ``make signoff-tile``
+     - bank +1.8; tile +50.6 placed (ideal clocks), -108.5 after the tree step, -46.2 at global route (estimates),
+       -103.5 routed with the flow's libraries, -259.3 in the sign-off run (two scan inputs)
+     - tile -2.70 ns after the tree step (227 endpoints), -0.67 ns at global route (37), -12.56 ns routed in
+       sign-off (471)
+     - bank +6.8; tile +15.6 at SS and +10.0 at FF after the tree step, -5.0 at FF routed (2 endpoints)
+     - tile 0 (23.4 min)
+     - bank SIGNOFF PASS; tile router violations 49,525 after iteration 0 and 0 after iteration 8; tile LVS and IR
+       (1.80% VDD) pass in sign-off
+     - 412.7 x 318.9
+     - bank clock pins at 553.0 to 569.0 ps with the banks' insertion
+   * - ``r30cl``
+     - sf_tile
+     - probe: every bank output clamp moved to its bank pin after global placement, ``r30``'s floorplan, to the
+       placed repair
+     - -106.4 with ideal clocks after the placed repair (``r30``: +50.6), worst through the clamps' shared enable
+     - 591 endpoints under the 60 ps margin (``r30``: 7)
+     - not read
+     - not run
+     - not routed
+     - 412.7 x 318.9
+     - not taken
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -656,4 +682,6 @@ the revision's detailed routing with the buffer SRAM block moved west (``r24``, 
 and the first ``make signoff`` runs of the revised floorplan (``r26``, ``r27``, ``r27b``, ``r26g``, ``r26s``, the probes ``r26p10`` to ``r26h10g``,
 in ``r26_tile_sram_gap.rst``), and the tile's timing at global route with resistance-aware layer assignment, the
 ``make signoff`` run ``r28`` and the attempts on the buffer SRAMs' address paths (``r27ra``, ``r28``, ``r29o`` and
-their probes, in ``r28_tile_resistance_aware.rst``).
+their probes, in ``r28_tile_resistance_aware.rst``), and the pins clear of the M5 straps with the
+first detailed routing of the committed floorplan to end and its sign-off run (``r30``, ``r30cl``, in
+``r30_tile_pins_and_route.rst``).

@@ -28,20 +28,20 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | bank utilization | 52% | 54.5% (routed, fill aside) | `r19a`, and `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1, at most 17,100 um² | 125.55 x 135.54 um, 17,017 um² | `r8_bank_routed` |
 | tile outline | at most 145,000 um² of bounding box | 412.67 x 318.87 um, 131,587 um² | `r22` (floorplan of commit 580a918) |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r28` (`make signoff`, commits 2ee6783 and f20b0ab), as in `r26` and `r19a` |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r30` (`make signoff`, commit 1b47eba), as in `r28`, `r26` and `r19a` |
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
-| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r28` (`make signoff`), as in `r26` |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r30` (`make signoff`), as in `r28` and `r26` |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | +0.8 ps with ideal clocks (estimate) | `r28` (`make signoff`), the committed floorplan |
-| tile setup slack after the tree step, SS | at least 0 | -93.9 ps, 297 endpoints, -3.1 ns (estimate) | `r28` |
-| tile setup slack at global route, SS | at least 0 | -53.5 ps, 47 endpoints, -1.12 ns, worst at the buffer SRAMs' address pins (estimate) | `r28`'s global-route database (probe) |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 549.2 to 553.6 ps at the bank pins with the banks' insertion (estimate) | `r28` tree step |
+| tile setup slack after placement, SS | no worse than -44 ps | +50.6 ps with ideal clocks after the placed repair's 60 ps margin (estimate) | `r30` (`make signoff`), the committed floorplan |
+| tile setup slack after the tree step, SS | at least 0 | -108.5 ps, 227 endpoints, -2.70 ns (estimate) | `r30` |
+| tile setup slack at global route, SS | at least 0 | -46.2 ps, 37 endpoints, -0.67 ns, every path below -6 ps from `u_bank0`'s `msg_valid` to a buffer SRAM's address (estimate) | `r30`'s global-route database (probe) |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 553.0 to 569.0 ps at the bank pins with the banks' insertion (estimate) | `r30` tree step |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
-| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -664.3 ps setup at SS, -100.9 ps hold at FF | `r19a` sign-off run, old floorplan |
-| tile global routing | no overflow | 0 with resistance-aware layer assignment (19.4 min); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r28` (`make signoff`) |
-| tile detailed routing | no violations | no run of the committed floorplan has ended; in `r28` (`make signoff`) 50,420 router violations after iteration 0, 1,141 after 3, near 100 (mostly M5 spacing) from 7 to 24, stopped in 26; 49,378 after iteration 0 in `r27` (`make signoff`, commit effccb2); 54,237 after iteration 0 with the gap in `r26g`, stopped in iteration 1; 59,480 and 18,394 after iterations 0 and 1 with the rows abutting, stopped; 876 after ten iterations with the block centred, stopped; `r19a`: 26,078 after two iterations, 3,306 DRC markers, 767 LVS shorts | `r28`; `r27`; `r26g`; `r25c`; `r24`; `r19a` sign-off run |
-| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 8.33%, VSS 10.71%, VDD_SF 3.37% with the old grid; VDD 1.60%, VSS 1.43%, VDD_SF 1.75% with the new grid on `r19a`'s tree database (estimates) | `r19a` sign-off run; `r20i` |
+| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -259.3 ps setup at SS (471 endpoints, two scan inputs worst, then -103.5 ps on mesh port 2's output stages and the buffer SRAMs' addresses), -5.0 ps hold at FF (2 endpoints) | `r30` sign-off run |
+| tile global routing | no overflow | 0 with resistance-aware layer assignment (23.4 min; 19.4 min in `r28`); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r30` (`make signoff`) |
+| tile detailed routing | no violations | 0 after nine iterations (49,525, 16,078, 13,646, 1,063, 85, 7, 4, 4, 0), 2 h 3 min at 14 threads, with the pins clear of the M5 straps; `r28` stalled near 100 (pins against the straps), `r19a` ended with 26,078 after two iterations on the old floorplan | `r30` (`make signoff`); `r28`; `r19a` sign-off run |
+| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.80%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views); VDD 8.33%, VSS 10.71% with the old grid | `r30` sign-off run; `r19a` sign-off run |
 | port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
@@ -50,23 +50,28 @@ and placed slack on estimated wires, so they are estimates.
 ## Status
 
 **The design is not signed off.** The bank is signed off (`sf_bank: SIGNOFF PASS; own checks 2 of 2 passed`
-in `r28`, `make signoff` from a clean checkout next to the project, with the same figures as `r26` and `r19a`). The tile went to GDS in `r19a`
-with its old floorplan and failed sign-off on routing, DRC, LVS, slack, clocks, electrical limits and IR drop.
+in `r30`, `make signoff` from a clean checkout next to the project, with the same figures as `r28`, `r26` and `r19a`).
+The tile went to GDS in `r19a` with its old floorplan and failed sign-off on routing, DRC, LVS, slack, clocks,
+electrical limits and IR drop.
 
 Since then the tile's floorplan has been revised from a measurement of `r19a`'s wire (`runs/r20_tile_wire_demand.rst`,
 `runs/r21_tile_floorplan_revision.rst`): the hub arm is 48 um high, the mesh 2 and 3 pins spread over the arm's end,
 and placement density is 0.45. The grid and bumps were redesigned at the causes of the IR drop, the banks get their
 clock through a trunk of their own, and the tree step repairs setup on its worst endpoints. The revision was
-reviewed (rows 22 to 31 of `doc/design_review.rst`). The buffer SRAMs now stand 20 um west of the hub's middle in
-two rows with a 16.2 um gap, the lower row mirrored so that all read data pins face the read selects in the gap.
-Global route after the tree step fell from 988 (`r22`) to 207 (`r25c`) and to 19 (`r26g`) with ten congestion
-iterations. The flow now allows 30 and no longer routes a design with overflow left, and in `make signoff` of
-commit effccb2 (`r27`) the tile's global route reached no overflow after 11 (`runs/r26_tile_sram_gap.rst`). No
-detailed routing of the committed floorplan has ended yet, and the tile's routing stays open until a run ends
-with no violation. In `r28` it fell from 50,420 violations after its first iteration to about 100 after its
-eighth and stalled there, mostly on M5 spacing. At global route the router had left long nets on M2 and M3 (-238.2 ps in `r27`); with
-resistance-aware layer assignment `r28` read -53.5 ps over 47 endpoints there. The rest lies on the buffer SRAMs'
-address paths, 23 levels of logic long, which four attempts did not close (`runs/r28_tile_resistance_aware.rst`).
+reviewed (rows 22 to 31 of `doc/design_review.rst`). The buffer SRAMs stand 20 um west of the hub's middle in
+two rows with a 16.2 um gap, and global route reaches no overflow with resistance-aware layer assignment
+(`runs/r26_tile_sram_gap.rst`, `runs/r28_tile_resistance_aware.rst`).
+
+In `r30` (`make signoff`) the tile's detailed routing ended with no violation for the first time on the committed
+floorplan, after nine iterations, once the M5 pins kept clear of the M5 supply straps; `r28` had stalled near 100
+markers between pins and straps (`runs/r30_tile_pins_and_route.rst`). On that routed tile sign-off passes LVS
+and IR drop (VDD 1.80%, VDD_SF 1.66%, VSS 1.44% against 2.0%). It fails setup at SS (-259.3 ps on two scan
+inputs timed in the functional mode, and down to -103.5 ps on the output stages of mesh port 2 and the buffer
+SRAMs' address paths from `u_bank0`'s messages), hold at FF on two endpoints (-5.0 ps), the slew limit on 525
+pins at SS, and one crossing entry, which the next run's configuration fixes. The bank's messages reach
+clamps that placement drew 175 um into the hub, so the bank's output stage drives that wire; moving the clamps
+to the pins alone made their shared enable the worst path instead. What the sign-off run reported on DRC, the
+clocks and the constraints is in the run's record.
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
