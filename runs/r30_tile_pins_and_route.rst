@@ -251,6 +251,11 @@ beside it. Its items, as far as they had ended when the work was landed:
        (2 endpoints)
    * - electrical
      - slew over 0.32 ns on 525 pins at SS, worst 0.758 ns at a clamp input of ``u_bank_port1``
+   * - clocks
+     - 19 of 21: the port registers keep within the skew limit at every corner; clock-pin slew at TT 69.9 ps
+       against 60 ps on 36 of 11,011 pins, the store leaves of ``u_crossbar.g_bank[1]``
+   * - exceptions, constrained, sdc
+     - pass
 
 The worst setup paths start at ``scan_in[8]`` and ``scan_in[6]`` (the chain starts, timed in the functional
 mode against ``clk_core``), then come the output stages of mesh port 2 (-103.5 ps from its release registers)
@@ -265,5 +270,5 @@ Still open
 * ``make tile-eco`` on a routed tile: setup repair stops with RSZ-0074.
 * The crossing entry of the pclk chain's end names the register that ``r30``'s stitch put last; a placement
   that ends the chain elsewhere needs the entry changed, since every name must match.
-* The routed tile's views and the hand-off check, DRC, clocks and the constraint items of the sign-off run had
-  not ended when the work was landed.
+* The routed tile's views and the hand-off check, DRC and the routing item of the sign-off run had not ended
+  when the work was landed.

@@ -42,7 +42,7 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | tile global routing | no overflow | 0 with resistance-aware layer assignment (23.4 min; 19.4 min in `r28`); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r30` (`make signoff`) |
 | tile detailed routing | no violations | 0 after nine iterations (49,525, 16,078, 13,646, 1,063, 85, 7, 4, 4, 0), 2 h 3 min at 14 threads, with the pins clear of the M5 straps; `r28` stalled near 100 (pins against the straps), `r19a` ended with 26,078 after two iterations on the old floorplan | `r30` (`make signoff`); `r28`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.80%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views); VDD 8.33%, VSS 10.71% with the old grid | `r30` sign-off run; `r19a` sign-off run |
-| port register skew at the tile | at most 44.4 ps | 49.3 ps at SS, 75.2 ps at FF | `r19a` sign-off run, old floorplan |
+| port register skew at the tile | at most 44.4 ps | within the limit at SS, TT and FF; clock-pin slew at TT 69.9 ps against 60 ps on 36 store leaves | `r30` sign-off run |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
 and placed slack on estimated wires, so they are estimates.
@@ -70,8 +70,9 @@ inputs timed in the functional mode, and down to -103.5 ps on the output stages 
 SRAMs' address paths from `u_bank0`'s messages), hold at FF on two endpoints (-5.0 ps), the slew limit on 525
 pins at SS, and one crossing entry, which the next run's configuration fixes. The bank's messages reach
 clamps that placement drew 175 um into the hub, so the bank's output stage drives that wire; moving the clamps
-to the pins alone made their shared enable the worst path instead. What the sign-off run reported on DRC, the
-clocks and the constraints is in the run's record.
+to the pins alone made their shared enable the worst path instead. The port register skew now passes; the clock-pin slew at TT
+misses on 36 store leaves (69.9 ps against 60 ps). DRC and the routing item had not ended when the work was
+landed.
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
