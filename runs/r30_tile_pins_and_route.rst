@@ -237,6 +237,8 @@ beside it. Its items, as far as they had ended when the work was landed:
    * - lock, placement, size, structure, design, grid, equiv, bench, coverage, rtl, macros, parasitics,
        corners, gatesim, power, mutants
      - pass
+   * - routing
+     - pass; only the stale pending row failed, and it is removed
    * - LVS (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck)
      - pass; only the stale pending row failed, and it is removed
    * - IR drop, static, at the bumps
@@ -270,5 +272,4 @@ Still open
 * ``make tile-eco`` on a routed tile: setup repair stops with RSZ-0074.
 * The crossing entry of the pclk chain's end names the register that ``r30``'s stitch put last; a placement
   that ends the chain elsewhere needs the entry changed, since every name must match.
-* The routed tile's views and the hand-off check, DRC and the routing item of the sign-off run had not ended
-  when the work was landed.
+* The routed tile's views and the hand-off check, and DRC, had not ended when the work was landed.
