@@ -226,8 +226,10 @@ routed bank (no global-route trees), which has not been written.
 The tile's sign-off run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff-tile SIGNOFF_RECORD=1`` started on ``r30``'s routed tile at 14 threads, with the own checks
-beside it. Its items, as far as they had ended when the work was landed:
+``make signoff-tile SIGNOFF_RECORD=1`` ran on ``r30``'s routed tile at 14 threads, with the own checks
+beside it. The run ended in 64 min with SIGNOFF FAIL: 21 items passed, crossings, routing, IR, DRC and LVS
+failed (the last four only on their stale pending rows), and slack, clocks and electrical stayed open. The
+own checks had not all ended when the work was landed.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +240,8 @@ beside it. Its items, as far as they had ended when the work was landed:
        corners, gatesim, power, mutants
      - pass
    * - routing
+     - pass; only the stale pending row failed, and it is removed
+   * - DRC (the deck on 269 of the die's 1,344 windows, the run's draw)
      - pass; only the stale pending row failed, and it is removed
    * - LVS (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck)
      - pass; only the stale pending row failed, and it is removed
@@ -272,4 +276,5 @@ Still open
 * ``make tile-eco`` on a routed tile: setup repair stops with RSZ-0074.
 * The crossing entry of the pclk chain's end names the register that ``r30``'s stitch put last; a placement
   that ends the chain elsewhere needs the entry changed, since every name must match.
-* The routed tile's views and the hand-off check, and DRC, had not ended when the work was landed.
+* The routed tile's views, the hand-off check and the other own checks of ``r30`` had not all ended when the
+  work was landed, so the tile's verdict line was not written.

@@ -64,14 +64,14 @@ two rows with a 16.2 um gap, and global route reaches no overflow with resistanc
 
 In `r30` (`make signoff`) the tile's detailed routing ended with no violation for the first time on the committed
 floorplan, after nine iterations, once the M5 pins kept clear of the M5 supply straps; `r28` had stalled near 100
-markers between pins and straps (`runs/r30_tile_pins_and_route.rst`). On that routed tile sign-off passes routing, LVS
+markers between pins and straps (`runs/r30_tile_pins_and_route.rst`). On that routed tile sign-off passes routing, DRC, LVS
 and IR drop (VDD 1.80%, VDD_SF 1.66%, VSS 1.44% against 2.0%). It fails setup at SS (-259.3 ps on two scan
 inputs timed in the functional mode, and down to -103.5 ps on the output stages of mesh port 2 and the buffer
 SRAMs' address paths from `u_bank0`'s messages), hold at FF on two endpoints (-5.0 ps), the slew limit on 525
 pins at SS, and one crossing entry, which the next run's configuration fixes. The bank's messages reach
 clamps that placement drew 175 um into the hub, so the bank's output stage drives that wire; moving the clamps
 to the pins alone made their shared enable the worst path instead. The port register skew now passes; the clock-pin slew at TT
-misses on 36 store leaves (69.9 ps against 60 ps). DRC had not ended when the work was landed.
+misses on 36 store leaves (69.9 ps against 60 ps). The tile's own checks had not all ended when the work was landed.
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
