@@ -267,8 +267,16 @@ The worst setup paths start at ``scan_in[8]`` and ``scan_in[6]`` (the chain star
 mode against ``clk_core``), then come the output stages of mesh port 2 (-103.5 ps from its release registers)
 and the buffer SRAMs' addresses. The slew misses lie on the bank outputs' long wires to their clamps.
 
+The own checks that had ended: scan shift simulation (SCAN PASS, 9 chains), both four-state reset simulations,
+the power cycle, the clamp trace, the SLVT share (tile 11.2%), utilization, channels and the clock skew check
+(port registers of both levels within 32.5 ps of their mean, limit 44.4 ps) pass. The floorplan check misses
+one item: 35 of the 257 link data pins lie beyond 70 um of the notch's corner, because the data lane now skips
+the straps at its 0.240 um pitch and spans 78.7 um.
+
 Still open
 ----------
+
+* The link data lane's pitch: 0.192 um would bring it back within 70 um of the corner with the straps skipped.
 
 * The bank outputs' clamps drawn into the hub: the address paths, the slews and the tree step's worst path
   share this cause. Moving the clamps needs the enable near each bank (``r30cl``).
