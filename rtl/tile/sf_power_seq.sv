@@ -37,8 +37,8 @@ module sf_power_seq
   // bank control
   output logic        bank_clock_en,
   output logic        bank_rst_n,
-  output logic        status_open,
-  output logic        data_open,
+  output logic [3:0]  status_open,
+  output logic [3:0]  data_open,
   output logic        bist_en,
   output logic        flush_req,
 
@@ -283,8 +283,6 @@ module sf_power_seq
   logic pwr_en_reg;
   logic park_ack_reg;
   logic bank_rst_n_reg;
-  logic status_open_reg;
-  logic data_open_reg;
 
   assign clamp_hold = state_next == SEQ_CLAMP && count_next != '0;
 
@@ -310,8 +308,6 @@ module sf_power_seq
       park_ack_reg <= 1'b0;
       bank_clock_en <= 1'b0;
       bank_rst_n_reg <= 1'b0;
-      status_open_reg <= 1'b0;
-      data_open_reg <= 1'b0;
       bist_en <= 1'b0;
       flush_req <= 1'b0;
       link_accept <= 1'b0;
@@ -322,8 +318,6 @@ module sf_power_seq
       park_ack_reg <= state_next == SEQ_PARKED;
       bank_clock_en <= banks_running || state_next == SEQ_CLOCK_ON || clamp_hold;
       bank_rst_n_reg <= banks_running;
-      status_open_reg <= banks_running || clamp_hold;
-      data_open_reg <= banks_running && state_next != SEQ_INIT;
       bist_en <= bist_run_next && (state_next == SEQ_CLOCK_ON || state_next == SEQ_INIT);
       flush_req <= state_next == SEQ_FLUSH;
       link_accept <= state_next == SEQ_RUN;
@@ -332,9 +326,35 @@ module sf_power_seq
     end
   end
 
+  // clamp enables, one register pair for each bank
+  // Every bank's clamps stand at that bank's edge, and one shared enable register had to reach
+  // all four edges in a cycle, so each bank gets copies of its own. A kit flop each keeps synthesis
+  // from merging them, and the reset is folded into their inputs.
+  logic status_open_next;
+  logic data_open_next;
+  logic [3:0] status_open_reg;
+  logic [3:0] data_open_reg;
+
+  assign status_open_next = rst_n && (banks_running || clamp_hold);
+  assign data_open_next = rst_n && banks_running && state_next != SEQ_INIT;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_open
+    sf_fanout_reg u_status_open (
+      .clk (clk),
+      .d   (status_open_next),
+      .q   (status_open_reg[bank])
+    );
+
+    sf_fanout_reg u_data_open (
+      .clk (clk),
+      .d   (data_open_next),
+      .q   (data_open_reg[bank])
+    );
+  end
+
   // test-mode holds
   sf_test_hold #(
-    .HIGH_WIDTH (4),
+    .HIGH_WIDTH (10),
     .LOW_WIDTH  (1)
   ) u_test_hold (
     .test_mode     (test_mode),

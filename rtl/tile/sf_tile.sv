@@ -104,8 +104,8 @@ module sf_tile
   logic bist_enable;
   logic bank_clock_en;
   logic bank_rst_n;
-  logic status_open;
-  logic data_open;
+  logic [3:0] status_open;
+  logic [3:0] data_open;
   logic bist_en;
   logic flush_req;
   logic link_accept;
@@ -233,8 +233,8 @@ module sf_tile
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .bank_rst_n      (bank_rst_n),
-    .status_open     (status_open),
-    .data_open       (data_open),
+    .status_open     (status_open[0]),
+    .data_open       (data_open[0]),
     .in_valid        (port_valid[0]),
     .in_hdr          (req_hdr),
     .in_line         (req_line),
@@ -309,8 +309,8 @@ module sf_tile
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .bank_rst_n      (bank_rst_n),
-    .status_open     (status_open),
-    .data_open       (data_open),
+    .status_open     (status_open[1]),
+    .data_open       (data_open[1]),
     .in_valid        (port_valid[1]),
     .in_hdr          (req_hdr),
     .in_line         (req_line),
@@ -385,8 +385,8 @@ module sf_tile
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .bank_rst_n      (bank_rst_n),
-    .status_open     (status_open),
-    .data_open       (data_open),
+    .status_open     (status_open[2]),
+    .data_open       (data_open[2]),
     .in_valid        (port_valid[2]),
     .in_hdr          (req_hdr),
     .in_line         (req_line),
@@ -461,8 +461,8 @@ module sf_tile
     .rst_n           (core_rst_n),
     .test_mode       (test_mode),
     .bank_rst_n      (bank_rst_n),
-    .status_open     (status_open),
-    .data_open       (data_open),
+    .status_open     (status_open[3]),
+    .data_open       (data_open[3]),
     .in_valid        (port_valid[3]),
     .in_hdr          (req_hdr),
     .in_line         (req_line),
