@@ -18,9 +18,10 @@ set_case_analysis 0 [get_ports scan_clk]
 # banks parked
 # Parked, the sequencer holds both clamp groups closed, so every bank output reads zero
 # in the tile and no path leaves a bank.
-set_case_analysis 1 [get_pins {u_power_seq.status_open_reg$*/QN}]
+# Each bank has its own pair of enable registers, which store the enable itself at QN.
+set_case_analysis 0 [get_pins {u_power_seq.g_open*.u_status_open.u_reg/QN}]
 # The data clamp group is closed as well when the banks are parked.
-set_case_analysis 1 [get_pins {u_power_seq.data_open_reg$*/QN}]
+set_case_analysis 0 [get_pins {u_power_seq.g_open*.u_data_open.u_reg/QN}]
 # Parked, the sequencer closes the bank clock gates, so no path ends in a bank.
 set_case_analysis 1 [get_pins {u_power_seq.bank_clock_en$*/QN}]
 
@@ -71,6 +72,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports {sb_park_ack sb_sf_pwr_en}]
 # scan pins, idle in this mode
 set_input_delay {*}$core_clock -max 440 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+# With scan_en at 0 every scan flop takes its functional input, and scan_in reaches
+# nothing but scan inputs (SI), of tile flops or through a bank's scan_in port. The
+# pins come from the far end of the bottom edge, so their paths are timed in shift mode
+# alone. The testbench drives random values on scan_in in every functional run.
+set_false_path -from [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 

@@ -62,6 +62,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports {sb_park_ack sb_sf_pwr_en}]
 # scan pins, idle in this mode
 set_input_delay {*}$core_clock -max 440 [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+# With scan_en at 0 every scan flop takes its functional input, and scan_in reaches
+# nothing but scan inputs (SI), of tile flops or through a bank's scan_in port. The
+# pins come from the far end of the bottom edge, so their paths are timed in shift mode
+# alone. The testbench drives random values on scan_in in every functional run.
+set_false_path -from [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 

@@ -56,6 +56,8 @@ export MAX_ROUTING_LAYER = M7
 # router's markers lay (r20). The hub and arm hold about 29,500 um² for about
 # 9,500 um² of cells.
 export PLACE_DENSITY ?= 0.45
+# Bank output clamps held at their pins through both global placements
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/clamp_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_END_NEAR_OUTPUT = 1
 

@@ -1,4 +1,13 @@
-# After global placement: output stages of ports 2 and 3, the scan clock's port buffer, clamps
+# After global placement: clamps released, output stages of ports 2 and 3, the scan clock's port buffer, clamps
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && [regexp {\.u_clamp_\w+\.g_bit} [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+utl::report "Released $released bank output clamps for legalization"
+
 source $::env(PROJECT_ROOT)/flow/sf_tile/place_arm.tcl
 
 # Port buffering passes over clock inputs, so scan_clk reached both root muxes

@@ -96,9 +96,11 @@ for { set vdd [expr {$core_left + 1.5}] } { $vdd < $tile_width } { set vdd [expr
 # The header lane stays below u_bank2's lower edge, so that its wires enter the
 # hub and leave the header strip to u_bank2's ports, which took 91% of the
 # strip's tracks at its hub end (r19a).
+# The data lane takes every fourth M5 track. At every fifth, with the straps'
+# keep-out skipped, its 257 pins spanned 78.7 um from the corner (r30).
 set data_lane [port_names {lnk_data_valid lnk_data*}]
 set header_lane [port_names {lnk_hdr_valid lnk_hdr* lnk_credit lnk_rx_ready}]
-place_row $data_lane M5 north $corner_y [expr {$corner_x - 2}] -0.240 $m5_keep_out
+place_row $data_lane M5 north $corner_y [expr {$corner_x - 2}] -0.192 $m5_keep_out
 set last_header [place_row $header_lane M4 west $corner_x [expr {$corner_y + 0.5}] 0.192]
 set strip_bottom [expr {$tile_height - $bank_height}]
 if { $last_header > $strip_bottom - 1 } {
