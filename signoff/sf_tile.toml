@@ -88,6 +88,12 @@ modes = ["func", "banks_off"]
 reason = "the pclk scan chain ends on scan_out[8], which only the tester strobes, in shift mode; in the functional modes the pin is idle. Chains are stitched by place, and the chain's last register is u_apb_regs.ctrl_bist_en in r30 (a bit of bist_fail_held before); every name here must match a crossing, so a placement that ends the chain elsewhere needs this entry changed"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "scan inputs of the banks' chains, which the bank's scan flops take only while scan_en is 1; in the functional modes the pins are idle, so the SDC makes them false and times them in shift mode alone. The scan muxes are inside the bank macro, where the search cannot hold them with scan_en"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["sb_park_req", "sb_sf_pwrok"]
 reason = "power sideband pins from the package, asynchronous to clk_core, each into a two-stage synchronizer of the sequencer"

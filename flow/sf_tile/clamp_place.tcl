@@ -7,11 +7,12 @@
 # clamp. Each clamp is put just outside its bank's edge, level with its pin, and
 # held there while the placer places the rest, so that each bank's enable
 # registers and the logic behind the clamps follow them. global_place_post.tcl
-# releases them for legalization.
+# releases them for legalization. The rows stop 2 um short of a bank, so each
+# clamp goes 2.3 um out, onto the first sites of its row.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set offset [expr {round(1.0 * $dbu)}]
+set offset [expr {round(2.3 * $dbu)}]
 set placed 0
 foreach bank [$block getInsts] {
   if { [[$bank getMaster] getName] ne "sf_bank" } {
