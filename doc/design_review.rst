@@ -5,7 +5,8 @@ The plan of Utahite-SF was reviewed against the statement of work before design 
 shown by a concrete case worked through the plan, and the specification carries its fix. Rows 1 to 14 come from
 the first review. Rows 15 to 19 come from a second reading of the corrected plan, rows 20 and 21 from the Murphi
 models, rows 22 to 29 from the review of the tile's floorplan revision after run ``r19a``, and rows 30 and 31
-from the review of the buffer SRAMs in two rows with a gap (run ``r26g``). The last column names the test or
+from the review of the buffer SRAMs in two rows with a gap (run ``r26g``). Rows 32 to 36 come from the review
+of the clamp enables that each bank got after run ``r30``, with its clamps held at its pins. The last column names the test or
 run that must show each fix. Whether each passes is recorded with the runs.
 
 .. list-table::
@@ -252,6 +253,45 @@ run that must show each fix. Whether each passes is recorded with the runs.
        port 3, placement parasitics, estimate). If detailed routing leaves markers at the gap's east corners,
        a placement region holds the selects in the gap.
      - detailed routing of ``r26g`` at the gap's east corners, the specification, section Floorplan
+   * - 32
+     - The change gives each bank its own pair of clamp enable registers, so ``status_open`` and ``data_open``
+       are now 4-bit vectors. The UPF still named one ``status_open`` and one ``data_open`` as the isolation
+       signal of every bank. On run ``r31``'s synthesized netlist the UPF check reported 468 faults, among them
+       each of the 464 clamps with an enable that is not its strategy's signal. The check's bad input then
+       failed only because the good UPF failed as well.
+     - high
+     - One strategy for each bank and group, eight in all, each with its own bank's enable. The UPF check
+       requires each signal to come from that bank's register and ``test_mode`` alone, and a bad input with
+       one bank's clamps on another bank's enable must fail it.
+     - ``make upf-check`` on the synthesized netlist and ``upf-final`` on the final one, with their bad inputs
+   * - 33
+     - The clamp trace looked for one net of each enable's name and for the single sequencer register, so on
+       the same netlist it missed with "4 nets named status_open", although every clamp was correct.
+     - medium
+     - The trace follows each bank's clamps to that bank's enable bit and requires it to come from that
+       bank's register pair and ``test_mode``. A planted fault with one bank's clamps on another bank's
+       enable must fail it.
+     - ``clamp-trace`` on the final netlist and its bad inputs
+   * - 34
+     - The specification still described one enable register for each clamp group.
+     - low
+     - The specification names the eight registers, their identical next state and the test-mode hold after
+       each of them.
+     - the specification, sections Domains and clamps and UPF
+   * - 35
+     - The reason of the new false path from ``scan_in`` in the functional modes said that the testbench
+       drives random values on ``scan_in``, but the bench held it at zero.
+     - low
+     - The bench drives random values on ``scan_in`` in every functional run, so a scan input that leaked into
+       the function would break its checks.
+     - every functional bench run, and gate simulation of the final netlist
+   * - 36
+     - The clamps were held 1 um outside each bank, but the rows stop 2 um short of a bank. Sourced on
+       ``r30``'s floorplan, the script held 456 clamps and none on a row, so the placer kept no row space for
+       them and legalization had to push every clamp into row ends it had already filled.
+     - low
+     - Each clamp is held 2.3 um out, on the first sites of its row.
+     - tile placement of run ``r31`` (clamp distance from its pin after legalization)
 
 One risk had no failing case. Early estimates put the same-set bypass cycle at 890 to 930 ps with RVT cells at
 SS, above the 888 ps period, and near 700 ps with LVT. LVT was made the default. In the placed bank of run ``r3_bank_q24``
