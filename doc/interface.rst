@@ -88,7 +88,7 @@ port                   dir    width    function
 ``scan_clk``           in     1        scan shift clock, 100 MHz
 ``test_mode``          in     1        test mode, static
 ``scan_en``            in     1        scan shift enable
-``scan_in``            in     9        scan chain inputs
+``scan_in``            in     9        scan chain inputs, ignored while ``scan_en`` is low
 ``scan_out``           out    9        scan chain outputs (tied low in the RTL, stitched by the flow)
 =====================  =====  =======  ===================================================================
 

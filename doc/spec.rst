@@ -79,7 +79,8 @@ The tile figure counts its logic outside the banks.
    * - power sequencer
      - ``u_power_seq``
      - tile
-     - rail request, bank clock gates, clamp enables, bank resets, flush requests, ``INV_ALL``
+     - rail request, bank clock gates, clamp enables (a register pair for each bank), bank resets, flush
+       requests, ``INV_ALL``
    * - clocks and resets
      - ``u_clock_mux_core``, ``u_clock_mux_pclk``, ``u_reset_sync_core``, ``u_reset_sync_apb``,
        ``u_bank_gate0..3``
@@ -445,8 +446,12 @@ metal. The UPF describes both domains and names the tile clamps as the isolation
 Nothing is retained, since the banks are flushed before the rail goes off.
 
 The clamps are AND gates on VDD, behind a wrapper in each bank port. Each bank output passes one, scan outputs
-included, and each group has a separate enable register in the sequencer. A clamped output reads zero (no
-credit, no message, not done).
+included. A clamped output reads zero (no credit, no message, not done). Each bank has its own pair of enable
+registers in the sequencer, ``g_open[N].u_status_open`` and ``g_open[N].u_data_open``, which drive bit N of the
+sequencer outputs ``status_open`` and ``data_open``. The clamps stand at the bank pins, and one register for all
+four banks had to reach every bank edge within a cycle (257 ps to a clamp of ``u_bank0`` in the placement probe
+``r30cl``). The four copies of a group share their next state, so they always hold the same value. In test mode
+a gate after each of the eight registers holds its enable high.
 
 ======  ====================================================  ============  ==========================================
 group   bank outputs                                          bits a bank   opened
@@ -468,29 +473,34 @@ domains above, ``PD_TILE`` on VDD and VSS and ``PD_BANK`` on VDD_SF and VSS. Its
 states, ``RUN`` with both rails on and ``PARKED`` with VDD on and VDD_SF off. The bank UPF (``upf/sf_bank.upf``)
 describes the bank hardened alone, one domain on its VDD and VSS pins, which the tile connects to VDD_SF.
 
-The outputs of ``PD_BANK`` have one isolation strategy for each clamp group. Both clamp to 0, are placed in the
-parent domain and name the kit cell of the clamps (``AND2x2_ASAP7_75t_L``) as their interface cell.
+The outputs of ``PD_BANK`` have one isolation strategy for each clamp group of each bank, eight in all. Each
+clamps to 0, is placed in the parent domain and names the kit's AND2 cells as its interface cells (``AND2x2``,
+``AND2x4`` and ``AND2x6`` in LVT and SLVT, since timing repair may size the clamps).
 
-===================  ==============================================  ================  ===========
-strategy             outputs of each bank                            enable            clamps when
-===================  ==============================================  ================  ===========
-``iso_bank_status``  ``init_done``, ``flush_done``, ``bist_done``,   ``status_open``   low
-                     ``bist_fail``
-``iso_bank_data``    ``req_credit``, ``msg_valid``, ``msg_hdr``,     ``data_open``     low
-                     ``msg_line``, ``msg_data``, ``perr``,
-                     ``scan_out``
-===================  ==============================================  ================  ===========
+=====================  ==============================================  =============================  ===========
+strategy (N = 0 to 3)  outputs of ``u_bankN``                          enable                         clamps when
+=====================  ==============================================  =============================  ===========
+``iso_bankN_status``   ``init_done``, ``flush_done``, ``bist_done``,   ``u_bank_portN/status_open``   low
+                       ``bist_fail``
+``iso_bankN_data``     ``req_credit``, ``msg_valid``, ``msg_hdr``,     ``u_bank_portN/data_open``     low
+                       ``msg_line``, ``msg_data``, ``perr``,
+                       ``scan_out``
+=====================  ==============================================  =============================  ===========
 
-The enables are the tile nets driven by the outputs of ``u_power_seq`` with the same names. The clamps already
-exist in the RTL, as ``u_clamp_status`` and ``u_clamp_data`` in each bank port, so the strategies describe
-these cells and no tool is to insert a second set. The OpenROAD flow does not read the UPF, because OpenROAD
-turns ``PD_BANK`` into an exclusive placement region when it initializes a floorplan after reading one.
+Each enable is named by the input of its bank port, which carries bit N of the sequencer output of the same
+name. A flat netlist keeps that input as a net (``u_bank_port0.status_open`` in the synthesis of run ``r31``),
+where the name of the tile's vector is lost. The clamps already exist in the RTL, as ``u_clamp_status`` and
+``u_clamp_data`` in each bank port, so the strategies name these cells bit by bit and no tool is to insert a
+second set. The OpenROAD flow does not read the UPF, because OpenROAD turns ``PD_BANK`` into an exclusive
+placement region when it initializes a floorplan after reading one.
 
 ``scripts/check_upf.tcl`` reads a UPF with OpenROAD onto the synthesized netlist and fails on any fault.
 OpenROAD reads the domains, the isolation strategies and their interface cells. It has no commands for supplies
 or power states and no ``-elements`` option for ``set_isolation``, so the script reads those parts itself. It
 then checks that every domain element is an instance, every enable is a net or pin, every element of a strategy
-is an output of a ``PD_BANK`` instance, and every such output belongs to exactly one strategy.
+is an output of a ``PD_BANK`` instance, and every such output belongs to exactly one strategy. A strategy's
+elements and clamps must belong to the bank of its enable, each clamp must take that enable through buffers,
+and the enable must come from that bank's register of its group and ``test_mode`` alone.
 
 Sequence
 ~~~~~~~~

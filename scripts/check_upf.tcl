@@ -181,6 +181,40 @@ namespace eval upf_check {
     variable supply_nets
     expr {$name in $supply_ports || $name in $supply_nets}
   }
+
+  # A flattened netlist joins the lower levels of a path into one name with dots.
+  proc flat_names {path} {
+    set parts [split $path /]
+    set names {}
+    for {set kept [llength $parts]} {$kept >= 1} {incr kept -1} {
+      set name [join [lrange $parts 0 $kept-1] /]
+      if {$kept < [llength $parts]} {
+        append name . [join [lrange $parts $kept end] .]
+      }
+      lappend names $name
+    }
+    return $names
+  }
+
+  proc find_cell {path} {
+    foreach name [flat_names $path] {
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] == 1} {
+        return $cell
+      }
+    }
+    return ""
+  }
+
+  proc find_net {path} {
+    foreach name [flat_names $path] {
+      set net [get_nets -quiet $name]
+      if {[llength $net] == 1} {
+        return $net
+      }
+    }
+    return ""
+  }
 }
 
 if {[info commands upf_version] eq ""} {
@@ -340,7 +374,7 @@ foreach isolation [$block getIsolations] {
   set name [$isolation getName]
   set domain [$isolation getPowerDomain]
   set signal [$isolation getIsolationSignal]
-  if {$signal ne "" && [get_pins -quiet $signal] eq "" && [get_nets -quiet $signal] eq ""} {
+  if {$signal ne "" && [get_pins -quiet $signal] eq "" && [upf_check::find_net $signal] eq ""} {
     lappend problems "isolation $name: signal $signal is no pin or net"
   }
   foreach master [$isolation getIsolationCells] {
@@ -389,25 +423,11 @@ foreach instance [array names element_domain] {
 
 # Clamp cells named by the strategies (-instance). Each is one of its strategy's interface cells, placed
 # on the one load of its bank output, and ANDs that output with an enable that comes from the isolation
-# signal through buffers, so it holds 0 while the signal is low. The isolation signal in turn comes from the
-# power sequencer's register of the same name and from test_mode, and from nothing else.
+# signal through buffers, so it holds 0 while the signal is low. The isolation signal is the status_open or
+# data_open input of one bank port, and every element and clamp of the strategy belongs to that bank. The
+# signal in turn comes from that bank's enable register of the same group in the power sequencer
+# (u_power_seq.g_open[N].u_status_open or u_data_open) and from test_mode, and from nothing else.
 namespace eval upf_check {
-  # A flattened netlist joins the lower levels of a path into one name with dots.
-  proc find_cell {path} {
-    set parts [split $path /]
-    for {set kept [llength $parts]} {$kept >= 1} {incr kept -1} {
-      set name [join [lrange $parts 0 $kept-1] /]
-      if {$kept < [llength $parts]} {
-        append name . [join [lrange $parts $kept end] .]
-      }
-      set cell [get_cells -quiet $name]
-      if {[llength $cell] == 1} {
-        return $cell
-      }
-    }
-    return ""
-  }
-
   proc output_function {cell} {
     set ports [[get_lib_cells -of_objects $cell] liberty_port_iterator]
     set result {}
@@ -520,20 +540,43 @@ foreach isolation [$block getIsolations] {
     lappend problems "isolation $name: clamp value [$isolation getClampValue] with sense [$isolation getIsolationSense] is not an AND clamp"
   }
 
-  # isolation signal: the sequencer's register and test_mode
-  set signal_net [get_nets -quiet $signal]
+  # isolation signal: a bank port's enable, from that bank's register in the sequencer and test_mode
+  set bank ""
+  if {![regexp {^u_bank_port(\d+)/(status|data)_open$} $signal -> bank group]} {
+    lappend problems "isolation $name: $signal is not the status_open or data_open input of a bank port"
+  } else {
+    set register_name "u_power_seq.g_open\[$bank\].u_${group}_open.u_reg"
+    set members [lmap entry $upf_check::isolation_instances($name) {lindex $entry 1}]
+    if {[info exists upf_check::isolation_elements($name)]} {
+      set members [concat $upf_check::isolation_elements($name) $members]
+    }
+    foreach element $members {
+      if {![string match "u_bank$bank/*" $element]} {
+        lappend problems "isolation $name: $element is not an output of u_bank$bank, whose enable $signal is"
+      }
+    }
+    foreach entry $upf_check::isolation_instances($name) {
+      if {![string match "u_bank_port$bank/*" [lindex $entry 0]]} {
+        lappend problems "isolation $name: clamp cell [lindex $entry 0] is not in u_bank_port$bank, whose enable $signal is"
+      }
+    }
+  }
+  set signal_net [upf_check::find_net $signal]
   array unset signal_pins
   array set signal_pins {}
-  if {[llength $signal_net] != 1} {
+  if {$signal_net eq ""} {
     lappend problems "isolation $name: no net $signal in the netlist"
   } else {
     foreach pin [get_pins -quiet -of_objects $signal_net] {
       set signal_pins([get_full_name $pin]) 1
     }
     set sources [upf_check::net_sources $signal_net]
-    set register [lsearch -all -inline -regexp $sources "^flop (.*\[./\])?u_power_seq\[./\]${signal}_reg"]
-    if {[llength $register] != 1 || [lsort [concat $register [list "port test_mode"]]] ne $sources} {
-      lappend problems "isolation $name: $signal comes from [join $sources {, }], not from the sequencer's ${signal}_reg and test_mode alone"
+    if {$bank ne ""} {
+      set register [lsearch -all -inline -regexp $sources \
+        "^flop (.*\[./\])?u_power_seq\[./\]g_open\\\\?\\\[$bank\\\\?\\\]\[./\]u_${group}_open\[./\]u_reg\$"]
+      if {[llength $register] != 1 || [lsort [concat $register [list "port test_mode"]]] ne $sources} {
+        lappend problems "isolation $name: $signal comes from [join $sources {, }], not from $register_name and test_mode alone"
+      }
     }
   }
 

@@ -560,6 +560,26 @@ module sf_tile_tb;
     ->step_done;
   end
 
+  // scan inputs
+  // In functional operation scan_in changes in every cycle, because the tile must ignore it while scan_en is
+  // low. Its numbers come from a stream of their own, so the other stimulus of a run does not move.
+  longint unsigned scan_random_state;
+
+  always @(negedge clk_core) begin
+    if (test_mode === 1'b0 && scan_en === 1'b0) begin
+      logic [SCAN_CHAINS-1:0] change;
+      do begin
+        scan_random_state ^= scan_random_state << 13;
+        scan_random_state ^= scan_random_state >> 7;
+        scan_random_state ^= scan_random_state << 17;
+        change = scan_random_state[SCAN_CHAINS+15:16];
+      end while (change == '0);
+      scan_in = scan_in ^ change;
+    end else begin
+      scan_in = '0;
+    end
+  end
+
   // rst_core_n asserted at a random point of a cycle and released after length_ns
   task automatic core_reset(real length_ns);
     @(step_done);
@@ -2128,6 +2148,10 @@ module sf_tile_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     if (random_state == 0) begin
       random_state = 1;
+    end
+    scan_random_state = random_state ^ 64'h5DEE_CE66_D1CE_4E5B;
+    if (scan_random_state == 0) begin
+      scan_random_state = 1;
     end
 
     // inputs; a reset that a power-on order applies later starts high

@@ -54,7 +54,7 @@ upf-final:
 	DESIGN=sf_bank UPF_NETLIST=$(BANK_NETLIST) $(upf_check)
 
 # The read must fail on the clamp that each fault touches, and for no other reason.
-upf-final-bad: $(checks_bad)/clamp_held_open.v
+upf-final-bad: $(checks_bad)/clamp_held_open.v $(checks_bad)/clamp_swapped.v
 	mkdir -p $(checks_bad)
 	$(CHECKS_ROOT)/tests/cases/clamp_netlist_fault.py remove $(NETLIST) $(checks_bad)/clamp_removed.v
 	UPF_NETLIST=$(checks_bad)/clamp_removed.v UPF_BANK_LEF=$(BANK_LEF) UPF_BANK_LIB=$(BANK_LIB) \
@@ -65,6 +65,10 @@ upf-final-bad: $(checks_bad)/clamp_held_open.v
 	  $(upf_check) > $(checks_bad)/upf_clamp_held_open.log 2>&1; test $$? -eq 1
 	grep '^FAIL' $(checks_bad)/upf_clamp_held_open.log
 	! grep '^FAIL' $(checks_bad)/upf_clamp_held_open.log | grep -v 'on u_bank1/msg_valid: its enable'
+	UPF_NETLIST=$(checks_bad)/clamp_swapped.v UPF_BANK_LEF=$(BANK_LEF) UPF_BANK_LIB=$(BANK_LIB) \
+	  $(upf_check) > $(checks_bad)/upf_clamp_swapped.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(checks_bad)/upf_clamp_swapped.log
+	! grep '^FAIL' $(checks_bad)/upf_clamp_swapped.log | grep -v 'isolation iso_bank2_data: clamp cell .* on u_bank2/.*: its enable'
 
 # netlist and database checks
 clamp-trace:
@@ -111,8 +115,9 @@ xsim-power-open-bad: $(checks_bad)/clamp_held_open.v
 	CHECKS_BUILD=$(CHECKS_BUILD) XSIM_LABEL=bad-open \
 	  $(expect_miss) xsim-power $(CHECKS_ROOT)/scripts/checks/xsim.sh power $(checks_bad)/clamp_held_open.v $(BANK_NETLIST)
 
-clamp-trace-bad: $(checks_bad)/bypass_clamp.v
+clamp-trace-bad: $(checks_bad)/bypass_clamp.v $(checks_bad)/clamp_swapped.v
 	$(expect_miss) clamp-trace python3 $(CHECKS_ROOT)/scripts/checks/clamp_trace.py $(checks_bad)/bypass_clamp.v
+	$(expect_miss) clamp-trace python3 $(CHECKS_ROOT)/scripts/checks/clamp_trace.py $(checks_bad)/clamp_swapped.v
 
 $(checks_bad)/bypass_clamp.v: $(NETLIST)
 	mkdir -p $(checks_bad)
@@ -121,6 +126,11 @@ $(checks_bad)/bypass_clamp.v: $(NETLIST)
 $(checks_bad)/clamp_held_open.v: $(NETLIST)
 	mkdir -p $(checks_bad)
 	$(CHECKS_ROOT)/tests/cases/clamp_netlist_fault.py hold-open $(NETLIST) $@
+
+# The data clamps of u_bank2 take u_bank1's enable.
+$(checks_bad)/clamp_swapped.v: $(NETLIST)
+	mkdir -p $(checks_bad)
+	$(CHECKS_ROOT)/tests/cases/clamp_netlist_fault.py swap-enable $(NETLIST) $@
 
 slvt-share-bad:
 	mkdir -p $(checks_bad)

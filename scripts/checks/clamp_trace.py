@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clamp trace of the tile netlist: each bank output bit has one load, its own clamp of the right group"""
+"""Clamp trace of the tile netlist: each bank output bit has one load, its own clamp of the right group,
+enabled by its own bank's enable of that group"""
 
 import argparse
 import os
@@ -82,10 +83,6 @@ class Nets:
         return [pin for pin in self.pins.get(net, []) if pin[3] == "input" and pin[0] is not None
                 or pin[0] is None and pin[3] == "output"]
 
-    def has_name(self, net, pattern):
-        return any(bit[0] != "const" and bit[1] is None and re.search(pattern, bit[0])
-                   for bit in self.names.get(net, {net}) | {net})
-
 
 def bit_label(bit):
     return bit[0] if bit[1] is None else f"{bit[0]}[{bit[1]}]"
@@ -103,18 +100,38 @@ def input_bit(instance, pin_name):
     return bits[0] if len(bits) == 1 else None
 
 
-def trace_enable(nets, net, enable_name):
-    """Follow a clamp's enable back through buffers and inverter pairs. Returns the problem or None."""
+def enable_of(nets, net):
+    """The (group, bank) of the enable that a net is named after, or None"""
+    for bit in nets.names.get(net, {net}) | {net}:
+        if bit[0] == "const":
+            continue
+        if bit[1] is None:
+            match = re.search(r"(^|\.)u_bank_port(\d+)\.(status|data)_open$", bit[0])
+            if match:
+                return match.group(3), int(match.group(2))
+        elif bit[0] in ("status_open", "data_open"):
+            return bit[0][:-len("_open")], bit[1]
+    return None
+
+
+def trace_enable(nets, net, group, bank):
+    """Follow a clamp's enable back through buffers and inverter pairs to a bank's enable net. Returns the
+    problem or None."""
     inverted = False
+    wanted = f"u_bank_port{bank}'s {group}_open"
     for _ in range(64):
-        if nets.has_name(net, rf"(^|\.){enable_name}$") and not inverted:
+        found = enable_of(nets, net)
+        if found == (group, bank) and not inverted:
             return None
+        if found:
+            return (f"its enable {bit_label(net)} is u_bank_port{found[1]}'s {found[0]}_open"
+                    f"{' inverted' if inverted else ''}, not {wanted}")
         drivers = nets.drivers(net)
         if len(drivers) != 1:
             return f"its enable net {bit_label(net)} has {len(drivers)} drivers"
         instance = drivers[0][0]
         if instance is None or not (BUFFER_MASTER.match(instance.master) or INVERTER_MASTER.match(instance.master)):
-            return f"its enable comes from {pin_label(drivers[0])}, not from {enable_name}"
+            return f"its enable comes from {pin_label(drivers[0])}, not from {wanted}"
         inverted ^= bool(INVERTER_MASTER.match(instance.master))
         source = input_bit(instance, "A")
         if source is None:
@@ -123,13 +140,14 @@ def trace_enable(nets, net, enable_name):
     return "its enable chain is longer than 64 buffers"
 
 
-def enable_sources(nets, enable_name):
-    """Flops, ports and other sources within six gates before the enable net"""
-    matches = [net for net in nets.names if net[0] != "const" and nets.has_name(net, rf"(^|\.){enable_name}$")]
+def enable_sources(nets, group, bank):
+    """Flops, ports and other sources within six gates before a bank's enable net"""
+    enable_name = f"u_bank_port{bank}'s {group}_open"
+    matches = {net for net in nets.names if net[0] != "const" and enable_of(nets, net) == (group, bank)}
     if len(matches) != 1:
-        return None, f"{len(matches)} nets named {enable_name}"
+        return None, f"{len(matches)} nets named as {enable_name}"
     sources = set()
-    frontier = [matches[0]]
+    frontier = list(matches)
     for _ in range(6):
         following = []
         for net in frontier:
@@ -225,25 +243,27 @@ def main():
                 if enable is None:
                     misses.append(f"clamp {clamp.name} has no enable")
                     continue
-                problem = trace_enable(nets, nets.find(enable), f"{group}_open")
+                problem = trace_enable(nets, nets.find(enable), group, bank)
                 if problem:
                     misses.append(f"{label}: clamp {clamp.name}: {problem}")
                     continue
                 clamps[group] += 1
 
-    # The enables are the sequencer's registers after the test-mode gate, and nothing else.
-    enables = {}
-    for group in ("status", "data"):
-        sources, problem = enable_sources(nets, f"{group}_open")
-        if problem:
-            misses.append(problem)
-            continue
-        register = [source for source in sources if re.search(rf"u_power_seq\.{group}_open_reg", source)]
-        expected = set(register) | {"port test_mode"}
-        if len(register) != 1 or sources != expected:
-            misses.append(f"{group}_open comes from {', '.join(sorted(sources))}, not from the sequencer's "
-                          f"{group}_open_reg and test_mode alone")
-        enables[group] = ", ".join(sorted(sources))
+    # Each bank's enables are that bank's registers in the sequencer after the test-mode gate, and nothing else.
+    enables = []
+    for bank in range(BANKS):
+        for group in ("status", "data"):
+            sources, problem = enable_sources(nets, group, bank)
+            if problem:
+                misses.append(problem)
+                continue
+            register_name = f"u_power_seq.g_open[{bank}].u_{group}_open.u_reg"
+            register = [source for source in sources if source == f"flop {register_name}"]
+            expected = set(register) | {"port test_mode"}
+            if len(register) != 1 or sources != expected:
+                misses.append(f"u_bank_port{bank}'s {group}_open comes from {', '.join(sorted(sources))}, not from "
+                              f"{register_name} and test_mode alone")
+            enables.append(register_name)
 
     for text in misses[:30]:
         print(f"MISS  {text}")
@@ -257,8 +277,9 @@ def main():
         return 1
     print(f"clamp-trace: PASS {total} bank output bits of {BANKS} banks in {arguments.netlist}: "
           f"{clamps['status']} reach the tile only through their bank's status clamp and {clamps['data']} "
-          f"through its data clamp, each clamp enabled by status_open or data_open "
-          f"({enables.get('status')}; {enables.get('data')}){note}")
+          f"through its data clamp, each clamp enabled by its own bank's status_open or data_open, each of "
+          f"those from its register and test_mode alone ({len(enables)} registers, "
+          f"u_power_seq.g_open[0..3].u_status_open and u_data_open){note}")
     return 0
 
 
