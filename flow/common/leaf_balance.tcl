@@ -1,4 +1,4 @@
-# Leaves of each clock tree delayed to the latest leaf of their tree
+# Leaves of each clock tree: far flip-flops split off, then delayed to the latest leaf of their tree
 #
 # The tree builder puts each level's buffer right at its parent's branch point,
 # so its last level drives the whole way to the leaf buffers, and it does not
@@ -57,6 +57,68 @@ proc leaf_spread { trees } {
 }
 
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Far flip-flops of a leaf onto a buffer of their own
+#
+# The tree builder clusters sinks only on nets of more than 200 sinks, and
+# keeps the branch lengths of its H-tree, so a small group of a gated net's
+# flip-flops far from the rest stays on a leaf buffer at the tree's last
+# branch point. Each bank's message store slot has its 96 header registers
+# near the bank's port and its line and data registers about 100 um away by
+# the line buffer, and u_bank1's were driven over 75 to 105 um of M6 and M7
+# with up to 69.9 ps of slew at TT (r30, routed). The flip-flops of a leaf
+# more than 40 um from its buffer get a clock buffer at their centre, one for
+# each group within 30 um.
+set split_distance [expr {40 * $dbu}]
+set group_size [expr {30 * $dbu}]
+set split_total 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if { $distance > $split_distance } {
+      lappend far [list $distance $x $y [string map {\\ ""} [[$iterm getInst] getName]]/CLK]
+    }
+  }
+
+  # groups around the farthest flip-flop left
+  set far [lsort -real -decreasing -index 0 $far]
+  while { [llength $far] > 0 } {
+    lassign [lindex $far 0] distance seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink distance x y
+      if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_size } {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
+    incr split_total
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [lmap sink $group {lindex $sink 3}]] \
+      -location [list $center_x $center_y] -buffer_name leaf_split_$split_total -net_name leaf_split_net_$split_total
+    utl::report [format "Leaf split: %d flip-flops of %s to (%.1f, %.1f) um" [llength $group] [$net getName] \
+      $center_x $center_y]
+  }
+}
+utl::report "Leaf split: $split_total clock buffers"
 estimate_parasitics -placement
 
 # Rounds of growth towards the latest leaf of each tree in the first round.
