@@ -179,8 +179,8 @@ ports                                    ``func`` and ``banks_off``      ``shift
 ``sb_park_ack``, ``sb_sf_pwr_en``        440 ps output delay, clk_core   4.0 ns output delay, scan_clk
 ``rst_core_n``, ``presetn``,             at most 888 ps from the pin to  the same
 ``sb_park_req``, ``sb_sf_pwrok``         its synchronizer, no hold
-``scan_in``                              440 ps input delay, clk_core    4.0 ns input delay, scan_clk
-                                         (idle)
+``scan_in``                              440 ps input delay, clk_core,   4.0 ns input delay, scan_clk
+                                         false (ignored)
 ``scan_en``                              held at 0                       held at 1
 ``scan_out``                             440 ps output delay, clk_core   4.0 ns output delay, scan_clk
                                          (idle)
@@ -188,6 +188,8 @@ ports                                    ``func`` and ``banks_off``      ``shift
 =======================================  ==============================  ==============================
 
 In ``banks_off`` both clamp groups are closed and the bank clocks gated, so no path leaves or enters a bank.
+In the functional modes every scan flop takes its functional input, so ``scan_in`` is ignored and its paths
+are false. They are timed in ``shift`` alone.
 The bank's own budget is 550 ps in and out against the bank's mean register clock arrival. Link inputs and
 mesh outputs go straight into or out of registers, and ``meshQ_ready`` passes one level of logic.
 
