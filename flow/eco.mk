@@ -25,9 +25,15 @@ bank-eco: $(FLOW_BANK_RESULTS)/6_final.odb
 	cp $(FLOW_BANK_ECO)/results/6_1_fill.sdc $(FLOW_BANK_ECO)/results/6_final.sdc
 	$(call flow_eco,sf_bank,$(FLOW_BANK_ECO)) do-6_report do-gds
 
+# A full setup pass of the tile takes hours, at about 20 s a move on r30's
+# routed tile. The tile's ECO repairs the worst endpoint only, at most 40
+# moves a phase, and took 14 minutes from loading to the incremental route.
+TILE_ECO_SETUP_ARGS ?= -max_iterations 40 -repair_tns 0 -skip_last_gasp
+
 tile-eco: $(FLOW_TILE_RESULTS)/6_final.odb
 	rm -f $(FLOW_TILE_ECO)/results/6_1_fill.odb $(FLOW_TILE_ECO)/results/6_1_fill.sdc
-	$(call flow_eco_run,sf_tile,$(FLOW_TILE_ECO)) BANK_VIEWS=$(FLOW_BUILD)/sf_bank/views
+	$(call flow_eco_run,sf_tile,$(FLOW_TILE_ECO)) BANK_VIEWS=$(FLOW_BUILD)/sf_bank/views \
+	  FLOW_ECO_SETUP_ARGS='$(TILE_ECO_SETUP_ARGS)'
 	cp $(FLOW_TILE_ECO)/results/6_1_fill.sdc $(FLOW_TILE_ECO)/results/6_final.sdc
 	$(call flow_eco,sf_tile,$(FLOW_TILE_ECO)) BANK_VIEWS=$(FLOW_BUILD)/sf_bank/views \
 	  ADDITIONAL_GDS=$(FLOW_BUILD)/sf_bank/results/6_final.gds do-6_report do-gds

@@ -67,15 +67,27 @@ foreach net [$block getNets] {
 }
 
 # Repair, setup then hold
-# On a routed database repair_timing estimates the nets it changes by the
-# incremental global router, so the incremental session opens first. Setup
-# repair goes without rebuffering, which builds its trees from global routes
-# and stopped on the routed bank with RSZ-0074 (a tree that missed a pin).
+# On a routed database repair_timing takes the detailed-routing source and
+# builds the tree of a net from its global route, for unbuffering and
+# rebuffering alike. The incremental router holds routes only for the nets
+# that it routes itself, none for a net that is merely read, so a move on an
+# untouched net stopped with RSZ-0074 (r30, net _21077_). grt::have_routes
+# loads the guides that the database keeps as every net's global route, before
+# the incremental session opens.
+if { ![grt::have_routes] } {
+  utl::error FLW 931 "[$block getName] has no global route guides to repair on."
+}
 global_route -start_incremental
-repair_timing -setup -hold \
+
+set setup_args {}
+if { [env_var_exists_and_non_empty FLOW_ECO_SETUP_ARGS] } {
+  set setup_args $::env(FLOW_ECO_SETUP_ARGS)
+}
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$setup_args -verbose
+repair_timing -hold \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -skip_buffering -verbose
+  -verbose
 
 # Legalize new and resized cells, every other cell held
 set held {}
