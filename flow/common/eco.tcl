@@ -34,6 +34,19 @@ proc eco_net_pins { net } {
   return [lsort $pins]
 }
 
+proc eco_pin_layers { iterm } {
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if { $layer ne "NULL" && [$layer getType] eq "ROUTING" } {
+        lappend layers [$layer getName]
+      }
+    }
+  }
+  return [lsort -unique $layers]
+}
+
 proc eco_timing { channel stage } {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -140,6 +153,82 @@ foreach net [$block getNets] {
 }
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $added)}]
 eco_report $summary "Cells: $added added, $resized resized, $moved moved, $removed removed"
+
+# Kept wires cut on a pin
+# The router cuts wires at the edges of its workers, which lie on gcell lines.
+# Where such a cut of an unchanged wire lies on a pin (the M2 bar of a scan
+# flop's pin), away from the pin's access point, the worker beyond the line
+# takes the pin without any of its access points and stops with DRT-1231. On
+# r30's tile two SE pins of bank 2's store stopped the route so. Their nets are
+# routed again with the others.
+set grid [$block getGCellGrid]
+if { $grid eq "NULL" } {
+  utl::error FLW 932 "[$block getName] has no gcell grid."
+}
+set lines_x [dict create]
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+set lines_y [dict create]
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set cut_pins {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]] } {
+    continue
+  }
+  set cuts {}
+  $decoder begin [$net getWire]
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                       $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
+      set layer [$decoder getLayer]
+    } elseif { $opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] } {
+      lassign [$decoder getPoint] x y
+      if { [dict exists $lines_x $x] || [dict exists $lines_y $y] } {
+        lappend cuts [list $layer $x $y]
+      }
+    } elseif { $opcode in [list $odb::dbWireDecoder_TECH_VIA $odb::dbWireDecoder_VIA] } {
+      if { $opcode == $odb::dbWireDecoder_TECH_VIA } {
+        set via [$decoder getTechVia]
+      } else {
+        set via [$decoder getVia]
+      }
+      if { $layer eq [$via getBottomLayer] } {
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$via getBottomLayer]
+      }
+    }
+  }
+  if { [llength $cuts] == 0 } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] origin_x origin_y
+    set access {}
+    foreach point [$iterm getPrefAccessPoints] {
+      lassign [$point getPoint] x y
+      lappend access [list [expr {$origin_x + $x}] [expr {$origin_y + $y}]]
+    }
+    set box [$iterm getBBox]
+    foreach cut $cuts {
+      lassign $cut layer x y
+      if { [list $x $y] ni $access && [$layer getName] in [eco_pin_layers $iterm]
+           && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        lappend cut_pins "[$iterm getName] ($x $y [$layer getName])"
+        dict set touched [$net getName] $net
+        break
+      }
+    }
+  }
+}
+foreach pin $cut_pins {
+  utl::report "Wire cut on pin $pin, net routed again"
+}
+eco_report $summary "Pins on a cut of a kept wire: [llength $cut_pins]"
 eco_report $summary "Nets rerouted: [dict size $touched]"
 
 # Their wires go, and the global router gives them new guides
@@ -152,8 +241,8 @@ global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 # Detailed route
-# The router can stop at a pin without access point (DRT-1231) on a net that
-# the repair left alone. We destroy that net's wires too and route again.
+# Should the router still stop at a pin without access point (DRT-1231), we
+# destroy that net's wires too and route again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 set attempt 1
 while { 1 } {
