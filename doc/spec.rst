@@ -427,6 +427,13 @@ APB, sideband, ``rst_core_n``, test         bottom                      left end
 The mesh ports leave on the two outer edges opposite the notch edges. The hub arm is tile logic and not a plain
 channel. Each plain channel holds the clamps of the bank beside it, repeaters and both grids.
 
+Each bank output's clamp stands at its pin, on the first row sites 2.3 um outside the bank, and the flow holds
+it there through global placement, so that the bank's output stage drives only that stub and the clamp drives
+the wire into the hub. Placed freely, timing-driven placement drew the clamps of widely used outputs up to
+175 um toward the hub (run ``r30``). With the clamps held, the placer puts each bank's pair of enable registers
+between the sequencer and that bank's clamps. In run ``r31`` a clamp ended 4.55 um from its pin on average after
+legalization.
+
 Power
 -----
 

@@ -1,0 +1,142 @@
+Tile: clamps at the bank pins with an enable pair for each bank, make signoff r31
+================================================================================
+
+In ``r30`` the clamps of the bank outputs stood up to 175 um from the bank's pins, so each bank's own output
+stage drove the wire toward the hub. That caused the buffer SRAMs' address paths, the slew misses on 525 pins and
+the tree step's worst paths. Moving the clamps alone (probe ``r30cl``) made their single shared enable the
+worst path, since one register then had to reach all four bank edges. This record follows the fix, an enable
+register pair for each bank with the clamps held at their pins, through ``r31``, a ``make signoff`` from a
+clean clone of the project next to its checkout.
+
+All timing figures are at SS with 5% OCV, 10% on the SRAMs (typical view only, so SRAM paths are estimates) and
+the 25 ps setup uncertainty. Figures before extraction use the placement or global-route estimate and are
+estimates.
+
+Changes
+-------
+
+* RTL (``551af64``): the power sequencer keeps a ``status_open`` and a ``data_open`` register for each bank
+  (``g_open[N]``), a kit flip-flop each so that synthesis keeps the copies, with the test-mode hold after each.
+  All eight share their next state. The review of the change (design review rows 32 to 36) found the UPF, the
+  clamp trace, the specification and the new false path's reason out of date, and the held clamps off the
+  rows. Each is fixed (``c806911``, ``f4cc847``).
+* Flow (``67a054f``, ``c806911``): before the first global placement each bank output clamp is put 2.3 um
+  outside its bank, level with its pin, on the first sites of its row, and held there through both global
+  placements (``clamp_place.tcl``). It is released for legalization after them.
+* Pins (``67a054f``): the link data lane takes every fourth M5 track, so that with the straps skipped it spans
+  less than 70 um from the notch's corner.
+* Constraints (``67a054f``, ``c806911``): ``scan_in`` is false in ``func`` and ``banks_off``, where
+  ``scan_en`` is 0 and every scan flop takes its functional input. The testbench now drives random values on
+  ``scan_in`` in every functional run. Crossings lists ``scan_in`` into the banks' chains, whose scan muxes are
+  inside the macro.
+* Tree (``326da02``): a flip-flop more than 40 um from its leaf buffer gets a clock buffer of its own. On
+  ``r30``'s placement this took the worst clock-pin slew at TT from 102.8 to 57.7 ps (tree estimate).
+
+make signoff r31
+----------------
+
+``r31`` is a clean clone of ``67a054f`` next to the project, started with ``make signoff SIGNOFF_RECORD=1``.
+``c806911`` (the clamps on row sites, the crossing entry) was pulled in before the tile's first global
+placement, ``f4cc847`` (UPF, own checks, bench) during it, and ``326da02`` (the tree's leaf split) before the
+tile's tree step, which waits for the routed bank's views. Nothing was restarted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``r31``
+     - ``r30``
+   * - bank
+     - SIGNOFF PASS, 28 passed, own checks 2 of 2; setup +1.8 ps, hold +6.8 ps; 1 h 33 min after the start
+     - the same figures
+   * - tile placement
+     - clamps of 456 bank outputs held at their pins, 4.55 um from their pin after legalization on average
+       (the farthest, ``u_bank2``'s ``scan_out[0]``, 100.9 um, is one of the eight scan-out clamps that the stitch
+       makes after the first placement); +51.3 ps with ideal clocks (probe, placement estimate), worst from
+       ``g_open[1].u_data_open`` to ``g_sram[2]``'s address; the placed repair took 31 min against 12
+     - clamps up to 175 um from their pins; +50.6 ps
+   * - tile tree step
+     - -76.8 ps before its repair and -28.9 ps, -0.84 ns over 99 endpoints after it; hold +10.4 ps at SS and
+       +10.0 ps at FF with 3,727 hold buffers; 8 leaf splits, 766 leaf balance buffers; bank clock pins at 617.0
+       to 621.9 ps with the banks' insertion, mean register arrival 580.2 ps
+     - -108.5 ps, -2.70 ns over 227 endpoints; hold +15.6 and +10.0 ps with 3,793 buffers; 392 leaf balance
+       buffers; bank clock pins at 553.0 to 569.0 ps, mean 521.0 ps
+   * - tile global route
+     - no overflow after 10 extra iterations, 31.4 min with pin access; 1.257 m of wire; -19.6 ps, -0.10 ns
+       over 27 endpoints (probe, global-route estimate)
+     - no overflow after 14 extra iterations, 23.4 min; 1.280 m; -46.2 ps, -0.67 ns over 37 endpoints
+
+At global route the paths from the bank outputs are gone from the worst list. What is left is spread: the
+``mesh3_ready`` input into port 3's select copies (-19.6 ps, the input delay counted from a reference pin, which
+gets no reconvergence credit), the ingress entry clock gates' enables from ``read_pointer_q[8]`` (-15.7 ps), and
+the buffer SRAMs' addresses from the store slots (-6.1 ps at worst, against -46.2 ps in ``r30``). The overflow
+at iteration 10 lay on three edges at the buffer block's east corners (x 217.7 to 219.5 um), where the
+specification's review row 31 expected it.
+
+The tree grew by about 60 ps. The leaf split found no far group of store registers in this placement, and split
+off eight single flip-flops instead. Each got a buffer stage that made its leaf the latest, so the leaf balance
+added 766 buffers against 392 and every leaf followed. A split that gains no slew should be skipped.
+
+DRT_BODY
+
+Clock-pin slew on the store leaves (probe ``r30t``)
+----------------------------------------------------
+
+``r30``'s 36 clock pins over the TT limit are the ``line_q`` and ``data_q`` registers of ``u_crossbar.g_bank[1]``'s
+store slots. In each slot these eight flip-flops stand about 100 um from the slot's 96 ``hdr_q`` registers. A
+slot's gated clock has 104 sinks, and the tree builder clusters sinks only on nets of more than 200, so the far
+group hung off a last-level BUFx12f at (280.7, 103.3) um over 75 to 105 um of M6 and M7 (its log gives "Leaf
+buffers 0" and an average sink wire of 77.39 um for the slot). Cluster size 10 with diameter 30, a buffer
+distance of 30 um and a 40 ps maximum slew left those leaves as they were. The tree step now gives every group
+of flip-flops more than 40 um from its leaf buffer a buffer of its own at the group's centre. The tree step on
+``r30``'s placement (4 threads, 38 min) then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (tree database, placement estimate)
+     - ``r30``
+     - ``r30t``
+   * - worst clock-pin slew at TT
+     - 102.8 ps
+     - 57.7 ps
+   * - pins over 60 ps, over 50 ps
+     - 103, 120
+     - 0, 1
+   * - setup at SS
+     - -108.4 ps, -2.69 ns
+     - -108.3 ps, -2.65 ns
+   * - hold at SS, hold buffers
+     - +16.5 ps, 3,793
+     - +16.5 ps, 4,144
+   * - mean register arrival at SS
+     - 521.0 ps
+     - 521.2 ps
+
+In ``r31``'s placement no far group of store registers was left, and the step split eight single flip-flops
+instead (see above).
+
+Timing ECO on ``r30``'s routed tile (probe ``r30e``)
+--------------------------------------------------
+
+``make tile-eco`` on ``r30`` had stopped with RSZ-0074 after ten moves. On a routed database ``repair_timing``
+takes the detailed-routing parasitics, but it builds the tree of a net it rebuffers or unbuffers from that net's
+global route. The incremental router holds routes only for the nets it routes itself, so a move on an untouched
+net found none (``[WARNING GRT-0241] Net _21077_ does not have global route``, then ``[ERROR RSZ-0074] ... found
+route to 1 pins, expected 3``). ``grt::have_routes`` now loads the guides that the database keeps as every net's
+global route before the incremental session opens (``52bd753``), and rebuffering is back on. The tile's setup
+repair works on the worst endpoint for 40 moves a phase, since a full pass there takes hours.
+
+On a copy of ``r30``'s routed tile (4 threads) the repair then ran past the old stop: setup at SS from -103.5 to
+-40.2 ps and hold at FF from -5.0 to +10.0 ps, by the repair's own figures (extracted parasitics on untouched nets,
+estimates on changed ones), with 1,078 resizes (1,074 of them swaps to SLVT) and 74 hold buffers. Legalization
+and the incremental global route took 14 min. Detailed routing then stopped twice with DRT-1231 on the SE pin of
+an unchanged store register (``g_slot[5].hdr_q[58]``, then ``g_slot[8].hdr_q[3]`` of ``u_crossbar.g_bank[2]``).
+Pin access had found access points for every pin. Each of the two nets keeps a wire from ``r30`` that ends on
+the pin's M2 bar exactly on a line of the router's first-iteration work boxes, with the pin's access points on
+the other side, so the box beyond the line sees the wire end but no access point. A scan of every kept wire
+that ends on a pin at a routing-grid line away from the pin's access point finds 72 pins on 70 nets (42
+flip-flop pins, 30 SRAM and bank pins), and the ECO now reroutes those nets too (``88db45f``). On the saved
+database pin access then found every pin, and routing ran 19 min past the point of the old stop without DRT-1231
+before it was stopped to leave memory for ``r31``'s routing (27 GB). No routed ECO database exists yet.
+

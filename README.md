@@ -28,18 +28,18 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | bank utilization | 52% | 54.5% (routed, fill aside) | `r19a`, and `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1, at most 17,100 um² | 125.55 x 135.54 um, 17,017 um² | `r8_bank_routed` |
 | tile outline | at most 145,000 um² of bounding box | 412.67 x 318.87 um, 131,587 um² | `r22` (floorplan of commit 580a918) |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r30` (`make signoff`, commit 1b47eba), as in `r28`, `r26` and `r19a` |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r31` (`make signoff`, commit 67a054f), as in `r30`, `r28`, `r26` and `r19a` |
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
-| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r30` (`make signoff`), as in `r28` and `r26` |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r31` (`make signoff`), as in `r30`, `r28` and `r26` |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | +50.6 ps with ideal clocks after the placed repair's 60 ps margin (estimate) | `r30` (`make signoff`), the committed floorplan |
-| tile setup slack after the tree step, SS | at least 0 | -108.5 ps, 227 endpoints, -2.70 ns (estimate) | `r30` |
-| tile setup slack at global route, SS | at least 0 | -46.2 ps, 37 endpoints, -0.67 ns, every path below -6 ps from `u_bank0`'s `msg_valid` to a buffer SRAM's address (estimate) | `r30`'s global-route database (probe) |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 553.0 to 569.0 ps at the bank pins with the banks' insertion (estimate) | `r30` tree step |
+| tile setup slack after placement, SS | no worse than -44 ps | +51.3 ps with ideal clocks after the placed repair's 60 ps margin (estimate, probe) | `r31` (`make signoff`), the committed floorplan |
+| tile setup slack after the tree step, SS | at least 0 | -28.9 ps, 99 endpoints, -0.84 ns (estimate) | `r31` |
+| tile setup slack at global route, SS | at least 0 | -19.6 ps, 27 endpoints, -0.10 ns, worst from `mesh3_ready` into port 3's select copies, no bank-output path among the worst (estimate) | `r31`'s global-route database (probe) |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 617.0 to 621.9 ps at the bank pins with the banks' insertion (estimate; 553.0 to 569.0 ps in `r30`, before the tree split far flip-flops off their leaves) | `r31` tree step |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
 | clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -259.3 ps setup at SS (471 endpoints, two scan inputs worst, then -103.5 ps on mesh port 2's output stages and the buffer SRAMs' addresses), -5.0 ps hold at FF (2 endpoints) | `r30` sign-off run |
-| tile global routing | no overflow | 0 with resistance-aware layer assignment (23.4 min; 19.4 min in `r28`); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r30` (`make signoff`) |
+| tile global routing | no overflow | 0 after 10 extra iterations (31.4 min with pin access) in `r31`; 0 with resistance-aware layer assignment in `r30` (23.4 min; 19.4 min in `r28`); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r31`, `r30` (`make signoff`) |
 | tile detailed routing | no violations | 0 after nine iterations (49,525, 16,078, 13,646, 1,063, 85, 7, 4, 4, 0), 2 h 3 min at 14 threads, with the pins clear of the M5 straps; `r28` stalled near 100 (pins against the straps), `r19a` ended with 26,078 after two iterations on the old floorplan | `r30` (`make signoff`); `r28`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.80%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views); VDD 8.33%, VSS 10.71% with the old grid | `r30` sign-off run; `r19a` sign-off run |
 | port register skew at the tile | at most 44.4 ps | within the limit at SS, TT and FF; clock-pin slew at TT 69.9 ps against 60 ps on 36 store leaves | `r30` sign-off run |
@@ -72,6 +72,13 @@ pins at SS, and one crossing entry, which the next run's configuration fixes. Th
 clamps that placement drew 175 um into the hub, so the bank's output stage drives that wire; moving the clamps
 to the pins alone made their shared enable the worst path instead. The port register skew now passes; the clock-pin slew at TT
 misses on 36 store leaves (69.9 ps against 60 ps). The tile's own checks had not all ended when the work was landed.
+
+In `r31` (`make signoff`, `runs/r31_tile_clamps_at_pins.rst`) each bank's clamps take their enables from a
+register pair of their own in the power sequencer (design review rows 32 to 36), and the clamps are held at the
+bank pins through global placement. The bank's outputs then drive only a stub to their clamps: the tree step
+ended at -28.9 ps (-108.5 ps in `r30`) and global route at -19.6 ps over 27 endpoints (-46.2 ps over 37), with no
+bank-output path among the worst. `scan_in` is false in the functional modes. The bank passed again (SIGNOFF
+PASS, own checks 2 of 2). RUN31_STATUS
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
@@ -125,7 +132,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 |---|---|
 | `make ci` | the CI checks above |
 | `make bank-place`, `make bank-abstract` | the bank to detailed placement, and its placed LEF and Liberty views |
-| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`); setup repair there sizes and swaps but does not rebuffer, since `repair_timing` stopped with RSZ-0074 on the routed bank with rebuffering on, and its detailed route reroutes the whole level (about 27 minutes for the bank at 4 threads) |
+| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`); the routed database's guides are loaded as every net's global route before the repair, the tile's setup repair works on its worst endpoint for 40 moves a phase, and the touched nets are rerouted with those whose kept wire ends on a pin at a routing-grid line; the tile's ECO has not yet been routed to its end |
 | `make bank-final`, `make bank-views` | the bank to GDS, and its views from the routed database, one corner a session |
 | `make tile-place` | the tile to global placement on the placed bank's views |
 | `make tile-placed` | the tile to detailed placement on the placed bank's views, beside the bank's tree and routing |
