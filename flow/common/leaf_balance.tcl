@@ -11,13 +11,16 @@ set block [ord::get_db_block]
 set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
 set dbu [$block getDbUnitsPerMicron]
 
-# Mean arrival at SS of the registers on each leaf, by tree: {tree {leaf {mean count}}}
-proc leaf_means {} {
+# Mean arrival at SS of the registers on each leaf, by tree: {tree {leaf {mean count}}}.
+# The split buffers below count as leaves of the tree named in split_leaves.
+proc leaf_means { split_leaves } {
   set block [ord::get_db_block]
   set trees [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if { ![regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> tree] } {
+    if { [dict exists $split_leaves $name] } {
+      set tree [dict get $split_leaves $name]
+    } elseif { ![regexp {^clkbuf_leaf_[0-9]+_(.+)$} $name -> tree] } {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -64,15 +67,19 @@ estimate_parasitics -placement
 # The tree builder clusters sinks only on nets of more than 200 sinks, and
 # keeps the branch lengths of its H-tree, so a small group of a gated net's
 # flip-flops far from the rest stays on a leaf buffer at the tree's last
-# branch point. Each bank's message store slot has its 96 header registers
-# near the bank's port and its line and data registers about 100 um away by
-# the line buffer, and u_bank1's were driven over 75 to 105 um of M6 and M7
-# with up to 69.9 ps of slew at TT (r30, routed). The flip-flops of a leaf
-# more than 40 um from its buffer get a clock buffer at their centre, one for
-# each group within 30 um.
-set split_distance [expr {40 * $dbu}]
+# branch point. On r30's placement the line and data registers of u_bank1's
+# store slots sat about 100 um from their leaf buffers, at up to 105.8 ps of
+# clock-pin slew at SS here. Clock pins must stay under 60 ps at TT after
+# routing, and short leaves routed up to 10 ps above this estimate (r30), so
+# every clock pin above 50 ps here starts a group: the leaf's flip-flops
+# within 30 um of the farthest such pin. The group gets a clock buffer at its
+# centre, driven from the leaf buffer's input net, so that the group stays at
+# the depth of the rest of its leaf and the long wire loads a buffer input
+# instead of the flip-flops. A leaf that also clocks an SRAM keeps its
+# flip-flops, since the leaf rounds below time the SRAM's chain by them.
+set split_slew 50.0
 set group_size [expr {30 * $dbu}]
-set split_total 0
+set splits {}
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
     continue
@@ -81,26 +88,45 @@ foreach net [$block getNets] {
   if { $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
     continue
   }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if { $parent eq "NULL" } {
+    continue
+  }
   lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
+  set sinks {}
   foreach iterm [$net getITerms] {
-    if { [[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] } {
+    set master [[[$iterm getInst] getMaster] getName]
+    if { [string match fakeram* $master] } {
+      set sinks {}
+      break
+    }
+    if { [[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} $master] } {
       continue
     }
+    set pin [string map {\\ ""} [[$iterm getInst] getName]]/CLK
     lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if { $distance > $split_distance } {
-      lappend far [list $distance $x $y [string map {\\ ""} [[$iterm getInst] getName]]/CLK]
-    }
+    set slew [get_property [get_pins $pin] slew_max]
+    lappend sinks [list $distance $x $y $pin [expr {$slew eq "" ? 0.0 : $slew}]]
   }
 
-  # groups around the farthest flip-flop left
-  set far [lsort -real -decreasing -index 0 $far]
-  while { [llength $far] > 0 } {
-    lassign [lindex $far 0] distance seed_x seed_y
+  # groups around the farthest pin left above the limit
+  set sinks [lsort -real -decreasing -index 0 $sinks]
+  while { 1 } {
+    set seed {}
+    foreach sink $sinks {
+      if { [lindex $sink 4] > $split_slew } {
+        set seed $sink
+        break
+      }
+    }
+    if { $seed eq "" } {
+      break
+    }
+    lassign $seed distance seed_x seed_y
     set group {}
     set rest {}
-    foreach sink $far {
+    foreach sink $sinks {
       lassign $sink distance x y
       if { abs($x - $seed_x) + abs($y - $seed_y) <= $group_size } {
         lappend group $sink
@@ -108,15 +134,35 @@ foreach net [$block getNets] {
         lappend rest $sink
       }
     }
-    set far $rest
-    set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
-    set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
-    incr split_total
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [lmap sink $group {lindex $sink 3}]] \
-      -location [list $center_x $center_y] -buffer_name leaf_split_$split_total -net_name leaf_split_net_$split_total
-    utl::report [format "Leaf split: %d flip-flops of %s to (%.1f, %.1f) um" [llength $group] [$net getName] \
-      $center_x $center_y]
+    set sinks $rest
+    lappend splits [list $net $parent $group]
   }
+}
+
+# The buffers go in on the leaf net and move to its parent only after the last
+# insertion, because insert_buffer stops on parasitics left stale by a
+# connection made in the database (EST-0104).
+set split_total 0
+set split_leaves [dict create]
+set moves {}
+foreach split $splits {
+  lassign $split net parent group
+  set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]) / $dbu}]
+  set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]) / $dbu}]
+  incr split_total
+  set buffer [get_full_name [insert_buffer -buffer_cell $buffer_cell \
+    -load_pins [get_pins [lmap sink $group {lindex $sink 3}]] -location [list $center_x $center_y] \
+    -buffer_name leaf_split_$split_total -net_name leaf_split_net_$split_total]]
+  lappend moves $buffer $parent
+  if { [regexp {^clkbuf_leaf_[0-9]+_(.+)$} [[[$net getFirstOutput] getInst] getName] -> tree] } {
+    dict set split_leaves $buffer $tree
+  }
+  utl::report [format "Leaf split: %d flip-flops of %s, worst %.1f ps at %.1f um, to (%.1f, %.1f) um on %s" \
+    [llength $group] [$net getName] [tcl::mathfunc::max {*}[lmap sink $group {lindex $sink 4}]] \
+    [expr {[lindex $group 0 0] / double($dbu)}] $center_x $center_y [$parent getName]]
+}
+foreach {buffer parent} $moves {
+  [[$block findInst $buffer] findITerm A] connect $parent
 }
 utl::report "Leaf split: $split_total clock buffers"
 estimate_parasitics -placement
@@ -127,7 +173,7 @@ estimate_parasitics -placement
 # target stays fixed, so that a leaf that ends a little late does not draw the
 # others after it.
 set rounds 8
-set trees [leaf_means]
+set trees [leaf_means $split_leaves]
 set targets [dict map {tree leaves} $trees {
   tcl::mathfunc::max {*}[lmap {leaf entry} $leaves {lindex $entry 0}]
 }]
@@ -167,12 +213,12 @@ for { set round 1 } { $round <= $rounds } { incr round } {
     break
   }
   estimate_parasitics -placement
-  set trees [leaf_means]
+  set trees [leaf_means $split_leaves]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
-utl::report [format "Leaf balance: %d buffers in all, widest tree now %.1f ps" $added_total [leaf_spread [leaf_means]]]
+utl::report [format "Leaf balance: %d buffers in all, widest tree now %.1f ps" $added_total [leaf_spread [leaf_means $split_leaves]]]
 if { $round > $rounds } {
   utl::warn FLW 924 "Leaf balance still added buffers in its last round."
 }
