@@ -660,6 +660,52 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - not routed
      - 412.7 x 318.9
      - not taken
+   * - ``r30t``
+     - sf_tile
+     - probe: the tree step on ``r30``'s placement with far flip-flops split off their leaf (``326da02``), 4 threads
+     - -108.3 after the tree step (estimate)
+     - -2.65 ns
+     - +16.5 at SS, 4,144 hold buffers
+     - not run
+     - worst clock-pin slew at TT 57.7 ps (``r30``'s tree: 102.8), estimate
+     - 412.7 x 318.9
+     - taken
+   * - ``r30e``
+     - sf_tile
+     - probe: ``make tile-eco`` on a copy of ``r30``'s routed tile with the routed guides loaded (``52bd753``), 4
+       threads
+     - -103.5 to -40.2 by the repair's own figures
+     - not read
+     - -5.0 to +10.0 at FF by the repair's own figures, 74 hold buffers
+     - incremental, 2,492 nets
+     - detailed routing stopped with DRT-1231 twice, on kept wires that end on a pin at a grid line; fixed in
+       the script (``88db45f``), not yet routed to the end
+     - 412.7 x 318.9
+     - no ECO database
+   * - ``r31``
+     - both
+     - ``make signoff`` from a clean clone of ``67a054f``, with ``c806911``, ``f4cc847`` and ``326da02`` pulled in
+       before the stages that read them; clamps held at the bank pins, an enable pair for each bank
+     - bank +1.8; tile +51.3 placed (ideal clocks, probe), -28.9 after the tree step, -19.6 at global route
+       (estimates); -110.0 routed with the flow's extraction (probe)
+     - tile -0.84 ns after the tree step (99 endpoints), -0.10 ns at global route (27), -14.4 ns routed (563)
+     - bank +6.8; tile +10.4 at SS and +10.0 at FF after the tree step (3,727 hold buffers), -6.6 at FF routed
+       (3 endpoints, probe)
+     - tile 0 (31.4 min with pin access)
+     - bank SIGNOFF PASS (own checks 2 of 2); tile router violations 51,968 after iteration 0 and 0 after iteration 6; tile sign-off not run by the landing
+     - 412.7 x 318.9
+     - bank clock pins at 617.0 to 621.9 ps with the banks' insertion
+   * - ``r31s``
+     - sf_tile
+     - probe: the tree step on ``r31``'s placement with a split that adds no stage and splits only above 50 ps,
+       4 threads
+     - not read
+     - not read
+     - not read
+     - not run
+     - 3 splits (``r31``: 8), 778 leaf balance buffers (766), mean register arrival 580.3 ps (580.2)
+     - 412.7 x 318.9
+     - not yet in a run
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -684,4 +730,6 @@ in ``r26_tile_sram_gap.rst``), and the tile's timing at global route with resist
 ``make signoff`` run ``r28`` and the attempts on the buffer SRAMs' address paths (``r27ra``, ``r28``, ``r29o`` and
 their probes, in ``r28_tile_resistance_aware.rst``), and the pins clear of the M5 straps with the
 first detailed routing of the committed floorplan to end and its sign-off run (``r30``, ``r30cl``, in
-``r30_tile_pins_and_route.rst``).
+``r30_tile_pins_and_route.rst``), and the clamps at the bank pins with an enable pair for each bank, the tree's
+leaf split and the timing ECO on a routed tile (``r31``, ``r30t``, ``r30e``, ``r31s``, in
+``r31_tile_clamps_at_pins.rst``).

@@ -1,5 +1,5 @@
 Tile: clamps at the bank pins with an enable pair for each bank, make signoff r31
-================================================================================
+=================================================================================
 
 In ``r30`` the clamps of the bank outputs stood up to 175 um from the bank's pins, so each bank's own output
 stage drove the wire toward the hub. That caused the buffer SRAMs' address paths, the slew misses on 525 pins and
@@ -73,14 +73,91 @@ the buffer SRAMs' addresses from the store slots (-6.1 ps at worst, against -46.
 at iteration 10 lay on three edges at the buffer block's east corners (x 217.7 to 219.5 um), where the
 specification's review row 31 expected it.
 
-The tree grew by about 60 ps. The leaf split found no far group of store registers in this placement, and split
-off eight single flip-flops instead. Each got a buffer stage that made its leaf the latest, so the leaf balance
-added 766 buffers against 392 and every leaf followed. A split that gains no slew should be skipped.
+The tree grew by about 60 ps. The leaf split found no far group of store registers in this placement and split
+off eight single flip-flops instead, but that is not what raised the insertion: the leaf rounds read only the
+``clkbuf_leaf_*`` outputs, and a tree step with a split that adds no stage (probe ``r31s``, below) gave the same
+778 leaf balance buffers, the same bank clock pins and a mean arrival of 580.3 ps. The latest leaves, which set
+the balance target, are now ``clkbuf_leaf_111`` to ``114``. Leaves 113 and 114 carry the clock pins of the buffer
+SRAMs ``g_sram[3]`` and ``g_sram[2]``, and their buffers see 205.0 and 155.6 ps of input slew at TT (tree
+estimate), against 5 to 40 ps on ordinary leaves, so their parent net is slow and every other leaf is delayed
+to them. Leaf 114 also drives the worst flip-flop clock pin, 69.8 ps at TT on ``u_power_seq.pwr_en_reg``, 20.4 um
+from its buffer. That parent net has not been traced yet.
 
-DRT_BODY
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The tile's detailed routing ended with no violation after seven iterations, two fewer than ``r30``, in 2 h 31 min
+at 14 threads. Part of it ran beside the CI rehearsal and two 4-thread tree and ECO probes, which slowed its first
+iteration to about twice ``r30``'s. The router's antenna check found no violation. Its peak memory was 28.4 GB.
+The routed picture in ``doc/images/sf_tile_routed.png`` is now ``r31``'s (reduced from the flow's final routing
+picture, as ``make images`` does).
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``r31``
+     - 51,968
+     - 17,758
+     - 15,784
+     - 1,251
+     - 153
+     - 7
+     - 0
+     -
+     -
+   * - ``r30``
+     - 49,525
+     - 16,078
+     - 13,646
+     - 1,063
+     - 85
+     - 7
+     - 4
+     - 4
+     - 0
+
+Timing of the routed tile
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read on the routed database with the flow's extracted parasitics for each corner (probe, flow SDC with
+``test_mode`` free, the routed bank's views): setup -110.0 ps at SS, -14.4 ns over 563 endpoints; hold -6.6 ps
+at FF on 3 endpoints, all from ``mesh0_ready`` and ``mesh1_ready`` into their ports' output state. Routing made
+setup much worse than the global-route estimate (-19.6 ps over 27), as in ``r30`` (-46.2 to -103.5 ps). Every
+one of the worst 25 paths runs from a port's release registers (``u_port.release_bank``, ``release_slot``) or a
+buffer read return (``g_return[2].selected_q``) into that port's output stage entries, on all four ports, down to
+-62.4 ps. In ``r30``'s sign-off the same kind of path showed its time in a BUFx2 with a fanout of 11 (176 ps) and
+a 46.6 fF wire into the entry at 333 ps of slew, which sizing on the routed database can mend. ``make tile-eco``
+(``r30e`` above) took ``r30``'s -103.5 ps to -40.2 ps by its own figures, but it has not yet been routed to its
+end.
+
+The tile's sign-off run had started when the work was landed: lock, placement, size, structure, design, grid and
+crossings (12 of 12) had passed, and the final floorplan check passed with no miss. The run was stopped with it.
+The slack, clock and electrical items had not ended when the work was landed.
+
+Still open
+----------
+
+* Setup on the routed tile: the release and read-return paths into the output stages, which lose about 90 ps
+  between global route and routing. The ECO is the next step, once its routing runs to its end.
+* Hold at FF on the ``meshQ_ready`` inputs (-6.6 ps, probe), and the missing reconvergence credit of their input
+  delay against a reference pin.
+* The tile's clock insertion (617 to 622 ps at the bank pins): the leaves of ``g_sram[2]`` and ``g_sram[3]`` see up
+  to 205 ps of input slew and set the balance target; the worst clock pin is 69.8 ps at TT (estimate).
+* ``r31``'s sign-off items after crossings, and its own checks, did not run by the landing.
+
 
 Clock-pin slew on the store leaves (probe ``r30t``)
-----------------------------------------------------
+---------------------------------------------------
 
 ``r30``'s 36 clock pins over the TT limit are the ``line_q`` and ``data_q`` registers of ``u_crossbar.g_bank[1]``'s
 store slots. In each slot these eight flip-flops stand about 100 um from the slot's 96 ``hdr_q`` registers. A
@@ -114,10 +191,17 @@ of flip-flops more than 40 um from its leaf buffer a buffer of its own at the gr
      - 521.2 ps
 
 In ``r31``'s placement no far group of store registers was left, and the step split eight single flip-flops
-instead (see above).
+instead. The split now adds no stage: each new buffer is driven from the leaf buffer's input net, and a group is
+split only where the step's own estimate of a clock pin's slew at SS is above 50 ps (the routed TT slew of short
+leaves in ``r30`` came out at most 10.0 ps above the estimate). On ``r31``'s placement this made 3 splits in
+place of 8, with 778 leaf balance buffers (766), the bank clock pins within 0.1 ps of ``r31``'s and a mean
+register arrival of 580.3 ps and setup at -25.2 ps over 92 endpoints (probe ``r31s``, tree step at 4 threads).
+On ``r30``'s placement it made 22 splits in place of 31, with the same worst TT slew of 57.7 ps and the store's
+line and data registers at 583 ps against 613 ps with the extra stage. This version (``162ced3``) has not been
+in a flow run yet.
 
 Timing ECO on ``r30``'s routed tile (probe ``r30e``)
---------------------------------------------------
+----------------------------------------------------
 
 ``make tile-eco`` on ``r30`` had stopped with RSZ-0074 after ten moves. On a routed database ``repair_timing``
 takes the detailed-routing parasitics, but it builds the tree of a net it rebuffers or unbuffers from that net's

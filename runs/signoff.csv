@@ -15,7 +15,7 @@ sf_bank,excepted_endpoints,0
 sf_bank,exceptions,2
 sf_bank,hold_slack_ns,0.006795
 sf_bank,period_ns,0.888
-sf_bank,power_mw,35.4053
+sf_bank,power_mw,35.41
 sf_bank,setup_slack_ns,0.0018
 sf_bank,synth_cells,20765
 sf_bank,timed_endpoints,19744

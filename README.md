@@ -35,12 +35,12 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | tile setup slack after placement, SS | no worse than -44 ps | +51.3 ps with ideal clocks after the placed repair's 60 ps margin (estimate, probe) | `r31` (`make signoff`), the committed floorplan |
 | tile setup slack after the tree step, SS | at least 0 | -28.9 ps, 99 endpoints, -0.84 ns (estimate) | `r31` |
 | tile setup slack at global route, SS | at least 0 | -19.6 ps, 27 endpoints, -0.10 ns, worst from `mesh3_ready` into port 3's select copies, no bank-output path among the worst (estimate) | `r31`'s global-route database (probe) |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 617.0 to 621.9 ps at the bank pins with the banks' insertion (estimate; 553.0 to 569.0 ps in `r30`, before the tree split far flip-flops off their leaves) | `r31` tree step |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 617.0 to 621.9 ps at the bank pins with the banks' insertion (estimate; 553.0 to 569.0 ps in `r30`; the leaves of two buffer SRAMs see up to 205 ps of input slew and set the balance target) | `r31` tree step |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
-| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -259.3 ps setup at SS (471 endpoints, two scan inputs worst, then -103.5 ps on mesh port 2's output stages and the buffer SRAMs' addresses), -5.0 ps hold at FF (2 endpoints) | `r30` sign-off run |
+| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -110.0 ps setup at SS (563 endpoints, the ports' release paths into their output stages), -6.6 ps hold at FF (3 endpoints, `meshQ_ready`), with the flow's extraction (probe); `r30`'s sign-off: -259.3 ps (two scan inputs, now false), then -103.5 ps | `r31` routed database; `r30` sign-off run |
 | tile global routing | no overflow | 0 after 10 extra iterations (31.4 min with pin access) in `r31`; 0 with resistance-aware layer assignment in `r30` (23.4 min; 19.4 min in `r28`); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r31`, `r30` (`make signoff`) |
-| tile detailed routing | no violations | 0 after nine iterations (49,525, 16,078, 13,646, 1,063, 85, 7, 4, 4, 0), 2 h 3 min at 14 threads, with the pins clear of the M5 straps; `r28` stalled near 100 (pins against the straps), `r19a` ended with 26,078 after two iterations on the old floorplan | `r30` (`make signoff`); `r28`; `r19a` sign-off run |
+| tile detailed routing | no violations | 0 after seven iterations in `r31` (51,968, 17,758, 15,784, 1,251, 153, 7, 0), 2 h 31 min at 14 threads beside other runs; 0 after nine in `r30` (2 h 3 min), with the pins clear of the M5 straps; `r28` stalled near 100 (pins against the straps), `r19a` ended with 26,078 after two iterations on the old floorplan | `r31`, `r30` (`make signoff`); `r28`; `r19a` sign-off run |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.80%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views); VDD 8.33%, VSS 10.71% with the old grid | `r30` sign-off run; `r19a` sign-off run |
 | port register skew at the tile | at most 44.4 ps | within the limit at SS, TT and FF; clock-pin slew at TT 69.9 ps against 60 ps on 36 store leaves | `r30` sign-off run |
 
@@ -78,7 +78,12 @@ register pair of their own in the power sequencer (design review rows 32 to 36),
 bank pins through global placement. The bank's outputs then drive only a stub to their clamps: the tree step
 ended at -28.9 ps (-108.5 ps in `r30`) and global route at -19.6 ps over 27 endpoints (-46.2 ps over 37), with no
 bank-output path among the worst. `scan_in` is false in the functional modes. The bank passed again (SIGNOFF
-PASS, own checks 2 of 2). RUN31_STATUS
+PASS, own checks 2 of 2). The tile's detailed routing ended with no violation after seven iterations, but setup
+on the routed tile reads -110.0 ps at SS over 563 endpoints (flow extraction, probe): routing cost the ports'
+release paths into their output stages about 90 ps against the global-route estimate. The timing ECO that should
+take those up now repairs past its old stop on `r30` (-103.5 to -40.2 ps by its own figures) but has not yet
+been routed to its end. The tile's sign-off run of `r31` had passed its first items (crossings 12 of 12 among
+them) when the work was landed, and was stopped.
 
 The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
 the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
