@@ -142,7 +142,16 @@ end.
 
 The tile's sign-off run had started when the work was landed: lock, placement, size, structure, design, grid and
 crossings (12 of 12) had passed, and the final floorplan check passed with no miss. The run was stopped with it.
-The slack, clock and electrical items had not ended when the work was landed.
+By the landing it had also passed bench, coverage, macros, rtl, parasitics and corners, and two items were open:
+
+* slack, 59 of 63 items: setup -110.0 ps at SS in ``func`` (563 of 23,551 endpoints, -14.62 ns), the same path as
+  the probe, and in ``banks_off``; setup passes at TT and FF. Hold -0.8 ps at FF in ``func`` (2 endpoints) and
+  -3.0 ps in ``shift`` (3), from ``mesh1_ready`` into ``u_crossbar.g_port[1].u_output.valid_q[1]``.
+* electrical: slew over 0.32 ns on 629 pins at SS, 270 at TT and 247 at FF. The worst, 0.754 ns at
+  ``place20769/A``, and 0.574 ns at the SE pin of port 2's entry clock gate, are no longer bank outputs, whose
+  clamps now stand at their pins.
+
+The clocks, power, IR, routing, DRC and LVS items had not ended, and the run was stopped with the session.
 
 Still open
 ----------
