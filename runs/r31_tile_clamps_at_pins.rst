@@ -142,7 +142,7 @@ end.
 
 The tile's sign-off run had started when the work was landed: lock, placement, size, structure, design, grid and
 crossings (12 of 12) had passed, and the final floorplan check passed with no miss. The run was stopped with it.
-By the landing it had also passed bench, coverage, macros, rtl, parasitics and corners, and two items were open:
+By the landing it had also passed bench, coverage, macros, rtl, parasitics, corners and gatesim (15 items in all), and two items were open:
 
 * slack, 59 of 63 items: setup -110.0 ps at SS in ``func`` (563 of 23,551 endpoints, -14.62 ns), the same path as
   the probe, and in ``banks_off``; setup passes at TT and FF. Hold -0.8 ps at FF in ``func`` (2 endpoints) and

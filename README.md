@@ -82,7 +82,7 @@ PASS, own checks 2 of 2). The tile's detailed routing ended with no violation af
 on the routed tile reads -110.0 ps at SS over 563 endpoints (flow extraction, probe): routing cost the ports'
 release paths into their output stages about 90 ps against the global-route estimate. The timing ECO that should
 take those up now repairs past its old stop on `r30` (-103.5 to -40.2 ps by its own figures) but has not yet
-been routed to its end. The tile's sign-off run of `r31` had passed 13 items (crossings 12 of 12 and equivalence among
+been routed to its end. The tile's sign-off run of `r31` had passed 15 items (crossings 12 of 12, equivalence and gate simulation among
 them) and left slack (setup -110.0 ps at SS, hold -0.8 ps at FF) and electrical (629 pins over slew at SS) open
 when the work was landed, and was stopped.
 
