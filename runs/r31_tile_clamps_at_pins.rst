@@ -151,7 +151,7 @@ By the landing it had also passed bench, coverage, macros, rtl, parasitics, corn
   ``place20769/A``, and 0.574 ns at the SE pin of port 2's entry clock gate, are no longer bank outputs, whose
   clamps now stand at their pins.
 
-The clocks, power, IR, routing, DRC and LVS items had not ended, and the run was stopped with the session.
+The clocks, power, IR, routing, DRC and LVS items had not ended, and the run was stopped when the work was landed.
 
 Still open
 ----------
