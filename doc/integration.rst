@@ -228,7 +228,7 @@ settle                                 64 cycles (57 ns) after the synchronized 
 bank start                             clock gates open, bank resets held 8 cycles, then BIST if enabled and
                                        the init walk (512 cycles)
 running                                ``lnk_rx_ready`` high, credits returned
-park                                   on ``sb_park_req``: drain, flush walk (512 to 8,192 cycles), clamps,
+park                                   on ``sb_park_req``: drain, flush walk (1,024 to 8,192 cycles), clamps,
                                        bank resets 8 cycles, clock gates closed
 power-down                             ``sb_sf_pwr_en`` falls, the tile waits for ``sb_sf_pwrok`` low and then
                                        raises ``sb_park_ack``
@@ -237,11 +237,10 @@ unpark                                 ``sb_park_req`` low in the parked state, 
 =====================================  =======================================================================
 
 A bring-up therefore takes the regulator's ramp plus about 590 cycles (0.52 us) without BIST. A park takes the
-drain, the flush (0.45 us for an empty filter, up to 7.3 us with every way valid and sharers in all four
-quadrants) and the regulator's fall. A low synchronized ``sb_sf_pwrok`` in any state from ``SETTLE`` to
-``CLAMP`` is fatal. Both clamp groups close in the next cycle, credits are withheld, ``STATUS.PWR_FATAL`` is
-set and only ``rst_core_n`` recovers. The bank outputs are unknown for the three or four cycles that the
-synchronizer takes.
+drain, the flush (0.91 us for an empty filter, about 7.3 us with every way valid) and the regulator's fall. A
+low synchronized ``sb_sf_pwrok`` in any state from ``SETTLE`` to ``CLAMP`` is fatal. Both clamp groups close in
+the next cycle, credits are withheld, ``STATUS.PWR_FATAL`` is set and only ``rst_core_n`` recovers. The bank
+outputs are unknown for the three or four cycles that the synchronizer takes.
 
 Test mode and scan
 ------------------

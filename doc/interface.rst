@@ -50,7 +50,9 @@ code    name          source     meaning
 
 The link sends only ``RSP_DATA`` and ``RSP_ACK``. The tile decides whether a response has data from
 ``lnk_data_valid`` in the header's cycle, not from the opcode, and forwards the header to the mesh unchanged.
-Every response, with or without data, records its requester as a sharer of ``la``.
+Every response, with or without data, records its requester as a sharer of ``la``. On ``BINV``, ``BINV_SET``
+and ``INV_ALL`` the fields ``cluster`` and ``txn`` are zero, as are ``la`` on ``INV_ALL`` and ``la[38:10]`` on
+``BINV_SET``.
 
 Address mapping
 ~~~~~~~~~~~~~~~
@@ -109,14 +111,15 @@ Each header spends one credit. The tile returns a credit (one cycle of ``lnk_cre
 held by the link, plus the headers in the ingress FIFO, stay within ``INGRESS_DEPTH``, and the credits held by the
 link stay within the free lines of the line buffer. Every header that a credit allows is therefore accepted, and
 every data response finds a free line. At most one credit is returned a cycle, so the full pool of 16 takes 16
-cycles.
+cycles. With every port ready the tile takes one header a cycle while the link takes at most 13 cycles from the
+edge at which it samples ``lnk_credit`` high to the edge that samples the header that credit allows.
 
 ``lnk_rx_ready`` is low while the tile does not accept traffic. While it is low the link clears its credit count
-and sends nothing. The link may still deliver transfers that it started within ``LINK_STOP`` cycles after
-``lnk_rx_ready`` fell, and the tile processes them. A transfer later than that while ``lnk_rx_ready`` is low is
-dropped. A credit pulse in the cycle where ``lnk_rx_ready`` falls is void. ``lnk_rx_ready`` rises again only
-after ``LINK_STOP`` cycles have passed since it fell, also when a park is withdrawn early, so the link's old
-credits are written off exactly once. After it rises, the tile returns the full pool again.
+and sends nothing. The tile still processes the headers that it samples at the first ``LINK_STOP`` edges at
+which ``lnk_rx_ready`` is low, and the second beat of a data response whose header came at the last of them.
+Later headers are dropped. A credit pulse in the cycle where ``lnk_rx_ready`` falls is void. ``lnk_rx_ready``
+rises again only after ``LINK_STOP`` cycles have passed since it fell, also when a park is withdrawn early, so
+the link's old credits are written off exactly once. After it rises, the tile returns the full pool again.
 
 ==========================================  =========================================================
 state                                       ``lnk_rx_ready``
@@ -156,7 +159,7 @@ responses of one bank queue full                     ingress FIFO head waits; la
 write and reads on one buffer SRAM                   the ingress write wins; ports that lose a read wait a cycle
 reads of several ports on one buffer SRAM            round-robin among the ports
 a credit and a new header in one cycle               both happen; the count allows for it
-``INV_ALL`` after reset                              sent on all four ports before the first credit
+``INV_ALL`` after reset                              taken by the mesh on every port before ``lnk_rx_ready`` rises
 ===================================================  ================================================================
 
 Ingress-to-egress latency without contention is at most 10 cycles, counted from the clock edge that samples
@@ -253,7 +256,8 @@ code   state         action, and the condition to leave
 3      ``CLOCK_ON``  bank clock gates open, resets held ``BANK_RESET_CYCLES``
 4      ``INIT``      resets released, status clamps open; leave when every bank has ``init_done`` (and
                      ``bist_done`` when BIST was enabled)
-5      ``INV_ALL``   data clamps open; send ``INV_ALL`` on every port (only after ``rst_core_n``)
+5      ``INV_ALL``   data clamps open; send ``INV_ALL`` on every port (only after ``rst_core_n``); leave when
+                     the mesh has taken it on all four
 6      ``RUN``       ``lnk_rx_ready`` high, credits returned
 7      ``DRAIN``     ``lnk_rx_ready`` low; wait ``LINK_STOP`` cycles, then until the tile holds no response
 8      ``FLUSH``     ``flush_req`` high; wait for every ``flush_done``, empty stores and an empty crossbar
@@ -262,6 +266,9 @@ code   state         action, and the condition to leave
 11     ``PARKED``    ``sb_park_ack`` high; leave for ``POWER_UP`` when ``sb_park_req`` is low
 15     ``FATAL``     clamps on, gates closed, resets held, ``sb_sf_pwr_en`` low, credits withheld
 =====  ============  ====================================================================================
+
+``lnk_rx_ready`` falls one cycle after the sequencer leaves ``RUN`` and rises at the earliest one cycle after it
+enters ``RUN``. On a loss of ``sb_sf_pwrok`` in ``RUN`` it therefore falls one cycle after ``sb_sf_pwr_en``.
 
 After ``rst_core_n`` the sequencer starts from ``OFF``, so the rail is seen off before it is turned on again
 and a stale ``sb_sf_pwrok`` is never taken as good. After an unpark the sequencer skips ``INV_ALL``, because the
@@ -304,7 +311,8 @@ run             reset cases
 ``reset_core``  At power-on, ``presetn`` alone and then ``rst_core_n`` alone, each at its minimum length.
                 Then ``rst_core_n`` alone in mid-traffic, twice. A header without credit at every edge from
                 the third in reset to the seventh after the release is dropped, and a header in the first
-                cycle that the first credit allows is taken. ``CTRL`` keeps its value, so BIST runs once.
+                cycle that the first credit allows is taken. ``BIST_EN``, set before the second reset, is kept,
+                so BIST runs in the bring-up after it.
 ``reset_apb``   At power-on, ``rst_core_n`` alone and then ``presetn`` alone in traffic, each at its minimum
                 length, with a write in the first cycle after ``presetn``. Then ``presetn`` alone in
                 mid-traffic, with a ``CLEAR`` and a ``CTRL`` write during it that are not taken, ``STATUS``
@@ -324,13 +332,14 @@ Registers
 
 The APB registers are on ``pclk``. Every transfer completes with ``apb_pready`` high in its access phase. A
 read of an unmapped address returns zero, and any access to an unmapped address or a write to a read-only
-register sets ``apb_pslverr``.
+register sets ``apb_pslverr``. An address with ``paddr[1:0]`` not zero is unmapped. A read of ``CLEAR`` returns
+zero without an error.
 
 =======  ==============  =====  ================================================================================
 offset   name            type   fields
 =======  ==============  =====  ================================================================================
 0x000    ``ID``          RO     0x5346_0001
-0x004    ``CTRL``        RW     [0] ``BIST_EN``: run memory BIST of all 20 SRAMs in the next bring-up
+0x004    ``CTRL``        RW     [0] ``BIST_EN``: while set, each bring-up runs memory BIST of all 20 SRAMs
 0x008    ``STATUS``      RO     [3:0] sequencer state, [4] ``PWR_FATAL``, [5] ``PERR``, [6] ``BIST_DONE``,
                                 [7] ``BIST_PASS``
 0x00C    ``CLEAR``       WO     [0] write 1 to clear ``STATUS.PERR``

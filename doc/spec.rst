@@ -327,10 +327,11 @@ mesh transfers          3.5 a cycle             4 a cycle                0.875 a
 The mesh load is 1.5 transfers a cycle for responses (half of them two transfers, half one) and 2 for
 back-invalidations (one victim a response, sharers in two quadrants), 3.5 in all. A queue of ``QUEUE_DEPTH``
 entries fills at 0.5 entries a cycle under a run of headers for one bank, so 16 entries absorb a run of 32 such
-headers before the head of the ingress FIFO waits. The credit pool of 16 sustains one header a cycle while the
-credit loop through the link, from a credit pulse to the header it allows arriving at edge 1, stays within 16
-cycles. The 128 buffer lines allow an average stay of 256 cycles per data response at the peak before free
-lines limit the credits.
+headers before the head of the ingress FIFO waits. The tile takes 3 cycles of the credit loop, since a header
+sampled at edge 1 frees a credit that the link samples high at edge 4. The credit pool of 16 therefore sustains
+one header a cycle while the link takes at most 13 cycles from the edge at which it samples ``lnk_credit`` high
+to the edge that samples the header that credit allows. The 128 buffer lines allow an average stay of 256
+cycles per data response at the peak before free lines limit the credits.
 
 Latency is counted from the edge that samples ``lnk_hdr_valid`` to the edge at which the mesh takes the first
 transfer, with all mesh ports ready.
@@ -555,8 +556,9 @@ A park step by step
 Suppose the link holds five credits and three headers wait in the ingress FIFO when ``sb_park_req`` rises.
 
 #. Two or three cycles later the synchronized request moves the sequencer from ``RUN`` to ``DRAIN``, and
-   ``lnk_rx_ready`` falls. The link clears its count of five and sends nothing new. A header that the link had
-   already started within ``LINK_STOP`` (4) cycles still arrives and is handled like any other.
+   ``lnk_rx_ready`` falls one cycle after that. The link clears its count of five and sends nothing new. A
+   header that the link had already started within ``LINK_STOP`` (4) cycles still arrives and is handled like
+   any other.
 #. The sequencer waits until the FIFO, the bank queues and pipelines, the stores and the buffer are empty. The
    three waiting responses, and any late header, reach the mesh.
 #. In ``FLUSH`` each bank walks its 256 sets and sends a ``BINV`` for each valid way. The sequencer waits for
@@ -570,9 +572,10 @@ Suppose the link holds five credits and three headers wait in the ingress FIFO w
    ``PARKED`` raise ``sb_park_ack``.
 
 A flush with all ways of all banks valid and sharers in all four quadrants sends 8,192 ``BINV`` messages as
-32,768 transfers. Over four ports that takes at least 8,192 cycles, about 7.3 us. With sharers in two quadrants
-it takes at least 4,096 cycles, and an empty filter takes 512 cycles, one set for each read and write slot.
-The init walk writes 256 sets in write slots, which also takes 512 cycles.
+32,768 transfers. Over four ports that takes at least 8,192 cycles, about 7.3 us. The walk itself issues one
+operation for each valid way and one for a set with none, each four cycles after the one before. A full filter
+therefore takes about 8,192 cycles whatever its sharers, and an empty one about 1,024 cycles (0.91 us). The init
+walk writes 256 sets in write slots, which takes 512 cycles.
 
 Grid and bumps
 ~~~~~~~~~~~~~~
