@@ -199,7 +199,7 @@ Resets
 ===============  ======================  ===================================================================
 reset            minimum length          effect
 ===============  ======================  ===================================================================
-``rst_core_n``   4 ``clk_core`` cycles   every ``clk_core`` register, the filter emptied by a new bring-up
+``rst_core_n``   4 ``clk_core`` cycles   the ``clk_core`` logic, the filter emptied by a new bring-up
                                          with ``INV_ALL`` on every mesh port, APB registers kept
 ``presetn``      4 ``pclk`` cycles       every ``pclk`` register, ``CTRL`` cleared, traffic goes on
 ===============  ======================  ===================================================================
@@ -269,12 +269,14 @@ in a bring-up, while the tile accepts no traffic.
 
 #. Write 1 to ``CTRL.BIST_EN`` (offset 0x004).
 #. Start a bring-up with ``rst_core_n`` or an unpark.
-#. Poll ``STATUS`` (0x008) until ``BIST_DONE`` (bit 6) reads 1. ``BIST_PASS`` (bit 7) is then valid.
+#. From six ``pclk`` cycles after the bring-up has started (``rst_core_n`` asserted, or ``sb_park_ack`` low),
+   poll ``STATUS`` (0x008) until ``BIST_DONE`` (bit 6) reads 1. ``BIST_PASS`` (bit 7) is then valid.
 #. Read ``BIST_FAIL`` (0x010) for the failing SRAMs: bits 3 to 0 for the line buffer, then four bits for each
    bank (tag 0, tag 1, sharer 0, sharer 1).
 
-BIST overwrites the SRAMs, and the init walk that follows clears the filter. ``STATUS`` reaches ``pclk`` through
-synchronizers and lags ``clk_core`` by up to three ``pclk`` cycles.
+BIST overwrites the SRAMs, and the init walk that follows clears the filter. ``STATUS`` is read from a snapshot
+of ``clk_core`` values that lags them by up to six ``pclk`` cycles, so a poll sooner after the start can still
+show the previous result.
 
 What the views leave out
 ------------------------

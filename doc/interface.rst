@@ -287,8 +287,10 @@ Resets
 ===============  ======================  ===================================================================
 reset            minimum length          effect
 ===============  ======================  ===================================================================
-``rst_core_n``   4 ``clk_core`` cycles   every ``clk_core`` register; the filter is emptied through the
-                                         power-up sequence and ``INV_ALL``; APB registers keep their values
+``rst_core_n``   4 ``clk_core`` cycles   every ``clk_core`` register but the status snapshot and its request
+                                         synchronizer, which have no reset and go on through it; the filter is
+                                         emptied through the power-up sequence and ``INV_ALL``; APB registers
+                                         keep their values
 ``presetn``      4 ``pclk`` cycles       every ``pclk`` register; ``CTRL`` returns to zero; traffic goes on
 ===============  ======================  ===================================================================
 
@@ -330,10 +332,13 @@ every run       Both resets together at their minimum length at power-on (the tw
 Registers
 ---------
 
-The APB registers are on ``pclk``. Every transfer completes with ``apb_pready`` high in its access phase. A
-read of an unmapped address returns zero, and any access to an unmapped address or a write to a read-only
-register sets ``apb_pslverr``. An address with ``paddr[1:0]`` not zero is unmapped. A read of ``CLEAR`` returns
-zero without an error.
+The APB registers are on ``pclk``. While the port is in reset (``presetn`` low and the two ``pclk`` cycles after
+its release), every transfer completes in its access phase with ``apb_pslverr`` high, and a write is lost. After
+the reset, reads of ``STATUS``, ``BIST_FAIL`` and ``PERR_COUNT`` wait with ``apb_pready`` low until the first
+status snapshot has arrived, up to four ``pclk`` cycles. Every other transfer completes with ``apb_pready`` high
+in its access phase. A read of an unmapped address returns zero, and any access to an unmapped address or a
+write to a read-only register sets ``apb_pslverr``. An address with ``paddr[1:0]`` not zero is unmapped. A read
+of ``CLEAR`` returns zero without an error.
 
 =======  ==============  =====  ================================================================================
 offset   name            type   fields
@@ -348,7 +353,13 @@ offset   name            type   fields
 0x014    ``PERR_COUNT``  RO     [7:0] tag parity errors since ``rst_core_n``, saturating at 255
 =======  ==============  =====  ================================================================================
 
-``STATUS`` and ``PERR_COUNT`` reach ``pclk`` through synchronizers, so they lag ``clk_core`` by up to three
-``pclk`` cycles. ``BIST_FAIL`` and ``BIST_PASS`` are valid once ``BIST_DONE`` reads one. BIST runs only during a
-bring-up (after ``rst_core_n`` or an unpark) with ``CTRL.BIST_EN`` set, while no traffic is accepted. It
-overwrites the SRAMs, and the init walk that follows clears the filter.
+``STATUS``, ``BIST_FAIL`` and ``PERR_COUNT`` are read from one snapshot of their ``clk_core`` values, which
+``clk_core`` takes on a request from ``pclk`` and returns with an acknowledge. All fields of a read therefore
+come from one ``clk_core`` cycle, and they lag ``clk_core`` by up to six ``pclk`` cycles.
+
+BIST runs only during a bring-up (after ``rst_core_n`` or an unpark), while no traffic is accepted.
+``CTRL.BIST_EN`` is taken when the bring-up starts, as the sequencer enters ``POWER_UP``. ``BIST_DONE`` reads 0
+from the start of a bring-up with BIST until its BIST has finished, and ``BIST_FAIL`` and ``BIST_PASS`` are valid
+once ``BIST_DONE`` reads one. The last result, with ``BIST_PASS`` and ``BIST_FAIL``, is kept through bring-ups
+without BIST and cleared by ``rst_core_n``. BIST overwrites the SRAMs, and the init walk that follows clears the
+filter.

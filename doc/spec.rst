@@ -128,8 +128,9 @@ clock           enters through                period    registers it drives
 * ``sb_park_req`` and ``sb_sf_pwrok`` pass two-stage synchronizers into the power sequencer.
 * ``CTRL`` and ``CLEAR`` reach ``clk_core`` as idempotent commands, so a reset of either side leaves a command
   done once or not at all.
-* ``STATUS``, ``PERR_COUNT`` and ``BIST_FAIL`` reach ``pclk`` through synchronizers and lag by up to three
-  ``pclk`` cycles.
+* ``STATUS``, ``PERR_COUNT`` and ``BIST_FAIL`` reach ``pclk`` together as one snapshot, which ``clk_core``
+  takes on a request from ``pclk`` and returns with an acknowledge. A read therefore shows all their fields from
+  one ``clk_core`` cycle.
 
 The clock pins are placed at the middle of the bottom edge, under the hub. The clock of each bank passes a clock
 gate in the tile. The gate opens in ``CLOCK_ON``, before the bank reset is released, and stays open through
@@ -142,7 +143,8 @@ Resets
 ===============  =======================  ==================================================================
 reset            minimum length           effect
 ===============  =======================  ==================================================================
-``rst_core_n``   4 ``clk_core`` cycles    Resets all ``clk_core`` registers of the tile. The sequencer
+``rst_core_n``   4 ``clk_core`` cycles    Resets all ``clk_core`` registers of the tile but the status
+                                          snapshot, which goes on through the reset. The sequencer
                                           restarts in ``OFF``, and the banks go through a power cycle and
                                           ``INV_ALL``. The APB registers keep their values.
 ``presetn``      4 ``pclk`` cycles        Resets all ``pclk`` registers and returns ``CTRL`` to zero.
@@ -163,7 +165,7 @@ banks are emptied, ``INV_ALL`` is sent on all four ports before the first credit
 that the filter no longer records.
 
 A reset of ``pclk`` alone clears ``CTRL`` and the ``pclk`` side of the crossings. Link and mesh traffic go on, and
-``STATUS`` is valid again once the synchronizers have refilled.
+the first status reads after the reset wait for a new snapshot.
 
 Modes
 ~~~~~
@@ -901,10 +903,10 @@ Memory BIST
 
 All 20 SRAMs have memory BIST in the RTL. Each bank tests its four SRAMs with ``u_bist``, and the tile tests the
 four buffer SRAMs. BIST runs only during a bring-up, after ``rst_core_n`` or an unpark, when ``CTRL.BIST_EN`` is
-set. In a bank it runs after ``rst_n`` is released and before the init walk, and ``INIT`` waits for all
-``bist_done`` outputs. BIST overwrites the SRAMs, and the init walk clears the filter afterwards. The results
-appear in ``STATUS.BIST_DONE``, ``STATUS.BIST_PASS`` and ``BIST_FAIL``. The ``bist`` run shows BIST on the RTL
-and, at sign-off, on the final netlists.
+set as the bring-up starts. In a bank it runs after ``rst_n`` is released and before the init walk, and ``INIT``
+waits for all ``bist_done`` outputs. BIST overwrites the SRAMs, and the init walk clears the filter afterwards.
+The results appear in ``STATUS.BIST_DONE``, ``STATUS.BIST_PASS`` and ``BIST_FAIL``. The ``bist`` run shows BIST
+on the RTL and, at sign-off, on the final netlists.
 
 Verification
 ------------
