@@ -70,8 +70,8 @@ lib = { slow = "$bank_views/sf_bank_slow.lib", typical = "$bank_views/sf_bank_ty
 # constants and unread inputs of the final netlist
 [[allow]]
 what = "constant_output"
-names = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]", "apb_pready"]
-reason = "read data bits that are zero in every register, the identification value included, and PREADY, high since no access waits"
+names = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data bits that are zero in every register, the identification value included"
 
 [[allow]]
 what = "unread_input"
@@ -79,13 +79,13 @@ names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "ap
 reason = "every writable register field is bit 0 (CTRL.BIST_EN and CLEAR), and the other write data bits are reserved"
 
 # crossings
-# The scan entry comes first, so that the synchroniser entry of CTRL.BIST_EN does not take the chain's end.
+# The scan entry comes first, so that the synchroniser entries of u_apb_regs do not take the chain's end.
 [[crossing]]
 scheme = "static"
-from = ["u_apb_regs.ctrl_bist_en"]
+from = ["u_apb_regs.*"]
 to = ["scan_out"]
 modes = ["func", "banks_off"]
-reason = "the pclk scan chain ends on scan_out[8], which only the tester strobes, in shift mode; in the functional modes the pin is idle. Chains are stitched by place, and the chain's last register is u_apb_regs.ctrl_bist_en in r30 (a bit of bist_fail_held before); every name here must match a crossing, so a placement that ends the chain elsewhere needs this entry changed"
+reason = "the pclk scan chain ends on scan_out[8], which only the tester strobes, in shift mode; in the functional modes the pin is idle. Every pclk flop on a chain is in u_apb_regs, and the flow stitches the chain by place, so its last register changes from run to run"
 
 [[crossing]]
 scheme = "other"
@@ -100,18 +100,18 @@ reason = "power sideband pins from the package, asynchronous to clk_core, each i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.ctrl_bist_en", "u_apb_regs.clear_req"]
-reason = "pclk to clk_core: the quasi-static BIST enable and the level request of CLEAR"
+from = ["u_apb_regs.ctrl_bist_en", "u_apb_regs.clear_req", "u_apb_regs.snap_req"]
+reason = "pclk to clk_core: the quasi-static BIST enable, the level request of CLEAR and the toggle request of a status snapshot"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.clear_ack", "u_power_seq.state", "u_power_seq.pwr_fatal", "u_power_seq.bist_done", "perr_sticky", "perr_count_gray", "perr_shown[7]"]
-reason = "clk_core to pclk: the CLEAR acknowledge, and status bits that are read one by one, the parity count in Gray code (synthesis merges its top bit into perr_shown[7])"
+from = ["u_apb_regs.clear_ack", "u_apb_regs.snap_ack"]
+reason = "clk_core to pclk: the acknowledges of CLEAR and of a status snapshot"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_power_seq.bist_fail"]
-reason = "BIST results stay unchanged from before BIST_DONE rises until after it falls, and pclk samples them only while the synchronized BIST_DONE is high"
+from = ["u_apb_regs.snapshot"]
+reason = "the status snapshot is loaded on clk_core at the edge where its acknowledge toggles, and held until the next request has passed the clk_core synchronizer. pclk loads it only once the synchronized acknowledge equals the request, two pclk edges after it toggled, and toggles the request at that same edge"
 
 [[crossing]]
 scheme = "reset"

@@ -92,7 +92,7 @@ set_false_path -hold -from $async_inputs
 # APB and core clock crossings
 # Every pclk to clk_core path ends in a synchronizer's first stage: one clk_core period bounds it.
 set_max_delay -ignore_clock_latency 888 -from [get_clocks pclk] -to [get_clocks clk_core]
-# Every clk_core to pclk path ends in a synchronizer or in held BIST results: one clk_core period bounds it.
+# Every clk_core to pclk path ends in a synchronizer or in the held status snapshot: one clk_core period bounds it.
 set_max_delay -ignore_clock_latency 888 -from [get_clocks clk_core] -to [get_clocks pclk]
 # The two clocks are asynchronous, so no hold relation holds between them.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]

@@ -1,8 +1,8 @@
 // APB registers and their crossings between pclk and clk_core.
-// The slave completes every transfer without wait states. CTRL crosses to clk_core as a
-// quasi-static bit, and CLEAR as a level request that clk_core acknowledges, so a reset of
-// either side leaves the clear done once or not at all. Status crosses bit by bit, the
-// parity count in Gray code, and BIST_FAIL is captured once the synchronized BIST_DONE is seen.
+// CTRL crosses to clk_core as a quasi-static bit, and CLEAR as a level request that clk_core
+// acknowledges, so a reset of either side leaves the clear done once or not at all. The status
+// fields cross together as one snapshot that clk_core takes on a toggle request from pclk, so a
+// read shows them all from one clk_core cycle.
 module sf_apb_regs (
   // APB on pclk
   input  logic        pclk,
@@ -25,7 +25,7 @@ module sf_apb_regs (
   input  logic [3:0]  seq_state,
   input  logic        pwr_fatal,
   input  logic        perr_sticky,
-  input  logic [7:0]  perr_count_gray,
+  input  logic [7:0]  perr_count,
   input  logic        bist_done,
   input  logic [19:0] bist_fail,
   output logic        bist_enable,
@@ -53,7 +53,6 @@ module sf_apb_regs (
   logic read_only;
 
   assign access = psel && penable;
-  assign write = access && pwrite;
   assign hit_id = paddr == ADDR_ID;
   assign hit_ctrl = paddr == ADDR_CTRL;
   assign hit_status = paddr == ADDR_STATUS;
@@ -63,8 +62,18 @@ module sf_apb_regs (
   assign mapped = hit_id || hit_ctrl || hit_status || hit_clear || hit_bist_fail || hit_perr_count;
   assign read_only = hit_id || hit_status || hit_bist_fail || hit_perr_count;
 
-  assign pready = 1'b1;
-  assign pslverr = access && (!mapped || (pwrite && read_only));
+  // Status reads wait for the first snapshot after presetn. While the port is in reset,
+  // every transfer ends at once with an error, because the reset holds off its writes.
+  logic status_read;
+  logic status_valid;
+  logic complete;
+
+  assign status_read = !pwrite && (hit_status || hit_bist_fail || hit_perr_count);
+  assign pready = !prst_n || status_valid || !status_read;
+  assign complete = access && pready;
+  assign pslverr = complete && (!prst_n || !mapped || (pwrite && read_only));
+
+  assign write = complete && pwrite;
 
   // CTRL
   logic ctrl_bist_en;
@@ -137,49 +146,73 @@ module sf_apb_regs (
     .sync_out (clear_ack_sync)
   );
 
-  // status bits and parity count
-  logic [3:0] state_sync;
-  logic fatal_sync;
-  logic perr_sync;
-  logic bist_done_sync;
-  logic [7:0] count_gray_sync;
+  // status snapshot on clk_core
+  // These registers have no reset, so that the snapshots go on through rst_core_n and show
+  // its reset values. The pclk request reaches them two cycles after power-up.
+  localparam int STATUS_BITS = 4 + 1 + 1 + 1 + 8 + 20;
 
-  sf_sync #(
-    .WIDTH (15)
-  ) u_sync_status (
-    .clk      (pclk),
-    .rst_n    (prst_n),
-    .async_in ({seq_state, pwr_fatal, perr_sticky, bist_done, perr_count_gray}),
-    .sync_out ({state_sync, fatal_sync, perr_sync, bist_done_sync, count_gray_sync})
+  logic snap_req;
+  logic snap_req_sync;
+  logic snap_ack;
+  logic [STATUS_BITS-1:0] snapshot;
+
+  sf_sync u_sync_snap_req (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (snap_req),
+    .sync_out (snap_req_sync)
   );
 
-  logic [7:0] perr_count;
-
-  always_comb begin
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      perr_count[bit_index] = ^(count_gray_sync >> bit_index);
+  always_ff @(posedge clk) begin
+    snap_ack <= snap_req_sync;
+    if (snap_req_sync != snap_ack) begin
+      snapshot <= {seq_state, pwr_fatal, perr_sticky, bist_done, perr_count, bist_fail};
     end
   end
 
-  // BIST results: the failure bits are held in clk_core from before BIST_DONE
-  // rises until well after it falls, so they are sampled only while it is seen high
-  logic bist_done_seen;
-  logic [19:0] bist_fail_held;
-  logic bist_pass;
+  // status snapshot on pclk
+  // A request goes out whenever the last one is acknowledged, and its snapshot is loaded
+  // then. The first acknowledge after presetn may be an old one, so it is not loaded.
+  logic snap_ack_sync;
+  logic snap_done;
+  logic snap_sent;
+  logic [STATUS_BITS-1:0] shown;
+
+  sf_sync u_sync_snap_ack (
+    .clk      (pclk),
+    .rst_n    (prst_n),
+    .async_in (snap_ack),
+    .sync_out (snap_ack_sync)
+  );
+
+  assign snap_done = snap_ack_sync == snap_req;
 
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
-      bist_done_seen <= 1'b0;
-      bist_fail_held <= '0;
-    end else begin
-      bist_done_seen <= bist_done_sync;
-      if (bist_done_sync) begin
-        bist_fail_held <= bist_fail;
+      snap_req <= 1'b0;
+      snap_sent <= 1'b0;
+      status_valid <= 1'b0;
+      shown <= '0;
+    end else if (snap_done) begin
+      snap_req <= !snap_req;
+      snap_sent <= 1'b1;
+      if (snap_sent) begin
+        status_valid <= 1'b1;
+        shown <= snapshot;
       end
     end
   end
 
-  assign bist_pass = bist_done_seen && bist_fail_held == '0;
+  logic [3:0] state_shown;
+  logic fatal_shown;
+  logic perr_shown;
+  logic bist_done_shown;
+  logic [7:0] count_shown;
+  logic [19:0] bist_fail_shown;
+  logic bist_pass;
+
+  assign {state_shown, fatal_shown, perr_shown, bist_done_shown, count_shown, bist_fail_shown} = shown;
+  assign bist_pass = bist_done_shown && bist_fail_shown == '0;
 
   // read data
   always_comb begin
@@ -191,13 +224,13 @@ module sf_apb_regs (
       prdata[0] = ctrl_bist_en;
     end
     if (hit_status) begin
-      prdata[7:0] = {bist_pass, bist_done_seen, perr_sync, fatal_sync, state_sync};
+      prdata[7:0] = {bist_pass, bist_done_shown, perr_shown, fatal_shown, state_shown};
     end
     if (hit_bist_fail) begin
-      prdata[19:0] = bist_fail_held;
+      prdata[19:0] = bist_fail_shown;
     end
     if (hit_perr_count) begin
-      prdata[7:0] = perr_count;
+      prdata[7:0] = count_shown;
     end
   end
 

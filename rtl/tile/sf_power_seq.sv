@@ -243,13 +243,15 @@ module sf_power_seq
   end
 
   // bring-up bookkeeping
-  logic run_start;
+  // BIST_EN is taken when a bring-up starts, after rst_core_n or at an unpark, so that
+  // BIST_DONE can fall at once.
+  logic bring_up_start;
   logic init_end;
   logic bist_run_next;
 
-  assign run_start = state == SEQ_SETTLE && state_next == SEQ_CLOCK_ON;
+  assign bring_up_start = state != SEQ_POWER_UP && state_next == SEQ_POWER_UP;
   assign init_end = state == SEQ_INIT && state_next != SEQ_INIT && state_next != SEQ_FATAL;
-  assign bist_run_next = run_start ? bist_enable : bist_run;
+  assign bist_run_next = bring_up_start ? bist_enable : bist_run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -268,7 +270,7 @@ module sf_power_seq
     if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= '0;
-    end else if (run_start && bist_enable) begin
+    end else if (bring_up_start && bist_enable) begin
       bist_done <= 1'b0;
     end else if (init_end && bist_run) begin
       bist_done <= 1'b1;

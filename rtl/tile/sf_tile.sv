@@ -580,15 +580,11 @@ module sf_tile
   assign mesh3_data = mesh_data[3];
 
   // parity errors
-  // Up to four errors a cycle are added to an exact saturating total, and the count
-  // shown to pclk steps toward it by one a cycle, so its Gray code changes one bit at a time.
+  // Up to four errors a cycle are added to a saturating total.
   logic [BANKS-1:0] perr_seen;
   logic [2:0] perr_events;
   logic [8:0] perr_sum;
   logic [7:0] perr_total;
-  logic [7:0] perr_shown;
-  logic [7:0] perr_shown_next;
-  logic [7:0] perr_count_gray;
   logic perr_sticky;
   logic perr_clear;
 
@@ -600,20 +596,15 @@ module sf_tile
   end
 
   assign perr_sum = {1'b0, perr_total} + 9'(perr_events);
-  assign perr_shown_next = perr_shown + 8'(perr_shown != perr_total);
 
   always_ff @(posedge core_clock) begin
     if (!core_rst_n) begin
       perr_seen <= '0;
       perr_total <= '0;
-      perr_shown <= '0;
-      perr_count_gray <= '0;
       perr_sticky <= 1'b0;
     end else begin
       perr_seen <= perr;
       perr_total <= perr_sum[8] ? 8'hFF : perr_sum[7:0];
-      perr_shown <= perr_shown_next;
-      perr_count_gray <= perr_shown_next ^ (perr_shown_next >> 1);
       perr_sticky <= (perr_sticky && !perr_clear) || perr_seen != '0;
     end
   end
@@ -635,7 +626,7 @@ module sf_tile
     .seq_state       (seq_state),
     .pwr_fatal       (pwr_fatal),
     .perr_sticky     (perr_sticky),
-    .perr_count_gray (perr_count_gray),
+    .perr_count      (perr_total),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),
     .bist_enable     (bist_enable),
