@@ -40,15 +40,23 @@ tile-eco: $(FLOW_TILE_RESULTS)/6_final.odb
 
 # The ECO's database taken as the tile's final one, for the views, the hand-off
 # and sign-off ('make signoff TILE_ROUTED=tile-eco-take'). The flow's own final
-# files are kept beside it as 6_final_flow.*.
+# files are kept beside it as 6_final_flow.*. An ECO newer than the flow's final
+# database is taken without running it again, and one already taken is left.
 TILE_FINAL_FILES = odb gds v spef sdc def
 
 tile-eco-take: tile-final
-	$(MAKE) --no-print-directory tile-eco
+	@if cmp -s $(FLOW_TILE_RESULTS)/6_final.odb $(FLOW_TILE_ECO)/results/6_final.odb; then \
+	  echo "tile-eco-take: the tile's final database is already the ECO's"; exit 0; \
+	fi; \
+	if [ $(FLOW_TILE_ECO)/results/6_final.odb -nt $(FLOW_TILE_RESULTS)/6_final.odb ]; then \
+	  echo "tile-eco-take: the ECO is newer than the flow's final database, taken as it is"; \
+	else \
+	  $(MAKE) --no-print-directory tile-eco || exit 1; \
+	fi; \
 	for ext in $(TILE_FINAL_FILES); do \
 	  test -f $(FLOW_TILE_ECO)/results/6_final.$$ext || { echo "ECO left no 6_final.$$ext"; exit 1; }; \
-	done
+	done; \
 	for ext in $(TILE_FINAL_FILES); do \
-	  cp $(FLOW_TILE_RESULTS)/6_final.$$ext $(FLOW_TILE_RESULTS)/6_final_flow.$$ext; \
-	  cp $(FLOW_TILE_ECO)/results/6_final.$$ext $(FLOW_TILE_RESULTS)/6_final.$$ext; \
+	  cp $(FLOW_TILE_RESULTS)/6_final.$$ext $(FLOW_TILE_RESULTS)/6_final_flow.$$ext || exit 1; \
+	  cp $(FLOW_TILE_ECO)/results/6_final.$$ext $(FLOW_TILE_RESULTS)/6_final.$$ext || exit 1; \
 	done
