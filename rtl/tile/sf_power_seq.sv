@@ -243,15 +243,17 @@ module sf_power_seq
   end
 
   // bring-up bookkeeping
-  // BIST_EN is taken when a bring-up starts, after rst_core_n or at an unpark, so that
-  // BIST_DONE can fall at once.
-  logic bring_up_start;
+  // BIST_EN is taken as an unpark starts, so that BIST_DONE falls at once. After rst_core_n
+  // BIST_DONE is already low, and BIST_EN is taken only as SETTLE ends: at power-up the
+  // first edge of presetn's reset may come after the sequencer has left OFF.
+  logic bist_take;
   logic init_end;
   logic bist_run_next;
 
-  assign bring_up_start = state != SEQ_POWER_UP && state_next == SEQ_POWER_UP;
+  assign bist_take = inv_all_pending ? state == SEQ_SETTLE && state_next == SEQ_CLOCK_ON
+                                     : state == SEQ_PARKED && state_next == SEQ_POWER_UP;
   assign init_end = state == SEQ_INIT && state_next != SEQ_INIT && state_next != SEQ_FATAL;
-  assign bist_run_next = bring_up_start ? bist_enable : bist_run;
+  assign bist_run_next = bist_take ? bist_enable : bist_run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,7 +272,7 @@ module sf_power_seq
     if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= '0;
-    end else if (bring_up_start && bist_enable) begin
+    end else if (bist_take && bist_enable) begin
       bist_done <= 1'b0;
     end else if (init_end && bist_run) begin
       bist_done <= 1'b1;
