@@ -357,9 +357,10 @@ offset   name            type   fields
 ``clk_core`` takes on a request from ``pclk`` and returns with an acknowledge. All fields of a read therefore
 come from one ``clk_core`` cycle, and they lag ``clk_core`` by up to six ``pclk`` cycles.
 
-BIST runs only during a bring-up (after ``rst_core_n`` or an unpark), while no traffic is accepted.
-``CTRL.BIST_EN`` is taken when the bring-up starts, as the sequencer enters ``POWER_UP``. ``BIST_DONE`` reads 0
-from the start of a bring-up with BIST until its BIST has finished, and ``BIST_FAIL`` and ``BIST_PASS`` are valid
-once ``BIST_DONE`` reads one. The last result, with ``BIST_PASS`` and ``BIST_FAIL``, is kept through bring-ups
-without BIST and cleared by ``rst_core_n``. BIST overwrites the SRAMs, and the init walk that follows clears the
-filter.
+BIST runs only during a bring-up (after ``rst_core_n`` or an unpark), while no traffic is accepted. At an unpark
+``CTRL.BIST_EN`` is taken as the sequencer enters ``POWER_UP``, and after ``rst_core_n`` as it leaves
+``SETTLE``, because at power-up the reset of ``presetn`` may not yet have cleared it when the sequencer leaves
+``OFF``. ``BIST_DONE`` reads 0 from the start of a bring-up with BIST until its BIST has finished, and
+``BIST_FAIL`` and ``BIST_PASS`` are valid once ``BIST_DONE`` reads one. The last result, with ``BIST_PASS`` and
+``BIST_FAIL``, is kept through bring-ups without BIST and cleared by ``rst_core_n``. BIST overwrites the SRAMs,
+and the init walk that follows clears the filter.

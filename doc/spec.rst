@@ -903,10 +903,10 @@ Memory BIST
 
 All 20 SRAMs have memory BIST in the RTL. Each bank tests its four SRAMs with ``u_bist``, and the tile tests the
 four buffer SRAMs. BIST runs only during a bring-up, after ``rst_core_n`` or an unpark, when ``CTRL.BIST_EN`` is
-set as the bring-up starts. In a bank it runs after ``rst_n`` is released and before the init walk, and ``INIT``
-waits for all ``bist_done`` outputs. BIST overwrites the SRAMs, and the init walk clears the filter afterwards.
-The results appear in ``STATUS.BIST_DONE``, ``STATUS.BIST_PASS`` and ``BIST_FAIL``. The ``bist`` run shows BIST
-on the RTL and, at sign-off, on the final netlists.
+set as an unpark starts, or as ``SETTLE`` ends after ``rst_core_n``. In a bank it runs after ``rst_n`` is
+released and before the init walk, and ``INIT`` waits for all ``bist_done`` outputs. BIST overwrites the SRAMs,
+and the init walk clears the filter afterwards. The results appear in ``STATUS.BIST_DONE``, ``STATUS.BIST_PASS``
+and ``BIST_FAIL``. The ``bist`` run shows BIST on the RTL and, at sign-off, on the final netlists.
 
 Verification
 ------------
