@@ -60,6 +60,9 @@ proc eco_timing { channel stage } {
   }
   eco_report $channel [format "%s: %d setup and %d hold violating endpoints" $stage \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  eco_report $channel [format "%s: %d slew, %d capacitance and %d fanout violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
 }
 
 eco_report $summary "ECO of [$block getName] from $source/6_final.odb"
@@ -91,6 +94,10 @@ if { ![grt::have_routes] } {
   utl::error FLW 931 "[$block getName] has no global route guides to repair on."
 }
 global_route -start_incremental
+
+# Slew, capacitance and fanout first: r31's routed tile had 629 pins over the
+# slew limit at SS, most on long wires of repair buffers.
+repair_design_helper
 
 set setup_args {}
 if { [env_var_exists_and_non_empty FLOW_ECO_SETUP_ARGS] } {
