@@ -60,9 +60,9 @@ proc eco_timing { channel stage } {
   }
   eco_report $channel [format "%s: %d setup and %d hold violating endpoints" $stage \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-  eco_report $channel [format "%s: %d slew, %d capacitance and %d fanout violations" $stage \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+  # sta::max_fanout_violation_count crashes in CheckFanouts on these databases
+  eco_report $channel [format "%s: %d slew and %d capacitance violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 eco_report $summary "ECO of [$block getName] from $source/6_final.odb"
