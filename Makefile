@@ -10,11 +10,11 @@ include scripts/checks/checks.mk
 include scripts/scan/scan.mk
 
 .PHONY: ci scan-ci checks-ci lock bench early early-bank early-tile floorplan-check floorplan-check-tile model upf-check handoff flat-timing flat-timing-test signoff signoff-bank signoff-tile
-.PHONY: handoff-check handoff-check-views handoff-check-test integration-tables
+.PHONY: handoff-check handoff-check-views handoff-check-test integration-tables apb-regs-test
 
 # CI: lock, design, bench, mutants and coverage at both levels, the bank through placement, early checks,
 # and the own checks that run on the placed bank or the synthesized tile, each with its planted fault
-CI_STEPS = lock bench bank-place early floorplan-check upf-check scan-ci checks-ci
+CI_STEPS = lock bench apb-regs-test bank-place early floorplan-check upf-check scan-ci checks-ci
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -31,6 +31,30 @@ checks-ci: tile-synth
 bench:
 	$(SIGNOFF) run signoff/sf_tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_bench
 	$(SIGNOFF) run signoff/sf_bank.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci_bank_bench
+
+# Unit bench of sf_apb_regs (status snapshot, waits and the port's reset). The planted fault is the module
+# with status crossing bit by bit, which must show a state never held in the phase with bit 1 of seq_state
+# late, and OKAY answers with prst_n low.
+APB_REGS_TEST = build/apb_regs_test
+APB_REGS_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --x-initial unique --x-assign unique -j 4 --top sf_apb_regs_tb rtl/common/sf_pkg.sv rtl/common/sf_sync.sv
+
+apb-regs-test:
+	mkdir -p $(APB_REGS_TEST)
+	$(APB_REGS_BUILD) rtl/tile/sf_apb_regs.sv tb/sf_apb_regs_tb.sv -Mdir $(APB_REGS_TEST)/rtl \
+	  > $(APB_REGS_TEST)/rtl_build.log 2>&1 || { tail -n 20 $(APB_REGS_TEST)/rtl_build.log; exit 1; }
+	for seed in 1 2; do \
+	  timeout 60 $(APB_REGS_TEST)/rtl/Vsf_apb_regs_tb +seed=$$seed > $(APB_REGS_TEST)/rtl_seed$$seed.log 2>&1; \
+	  grep -h "^ERROR\|^NOTE\|^BENCH" $(APB_REGS_TEST)/rtl_seed$$seed.log; \
+	  grep -q "^BENCH PASS$$" $(APB_REGS_TEST)/rtl_seed$$seed.log || exit 1; \
+	done
+	$(APB_REGS_BUILD) tests/cases/apb_regs_bitwise.sv tb/sf_apb_regs_tb.sv -Mdir $(APB_REGS_TEST)/bitwise \
+	  > $(APB_REGS_TEST)/bitwise_build.log 2>&1 || { tail -n 20 $(APB_REGS_TEST)/bitwise_build.log; exit 1; }
+	timeout 60 $(APB_REGS_TEST)/bitwise/Vsf_apb_regs_tb +seed=1 > $(APB_REGS_TEST)/bitwise.log 2>&1
+	grep -h "^NOTE\|^BENCH" $(APB_REGS_TEST)/bitwise.log
+	grep -q "^BENCH FAIL" $(APB_REGS_TEST)/bitwise.log
+	grep -q "^NOTE phase 1 .* reads, [1-9][0-9]* with a state not held" $(APB_REGS_TEST)/bitwise.log
+	grep -q "^NOTE errors of kind reset response: [1-9]" $(APB_REGS_TEST)/bitwise.log
 
 early: early-bank early-tile
 
