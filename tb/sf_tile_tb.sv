@@ -30,6 +30,8 @@ module sf_tile_tb;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int RESET_MIN_CYCLES = 4;
   localparam int BIST_WALK_MARGIN = 640;
+  localparam int STATUS_LAG_CYCLES = 6;
+  localparam int STATUS_WAIT_LIMIT = 4;
 
   // ports
   logic clk_core;
@@ -191,6 +193,17 @@ module sf_tile_tb;
   always @(posedge pclk) begin
     if (!presetn && apb_reset_edges < RESET_MIN_CYCLES) begin
       apb_reset_edges <= apb_reset_edges + 1;
+    end
+  end
+
+  // pclk edges since presetn rose; the port is in reset up to the second
+  int apb_release_edges;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_release_edges <= 0;
+    end else if (apb_release_edges < 1000) begin
+      apb_release_edges <= apb_release_edges + 1;
     end
   end
 
@@ -629,9 +642,16 @@ module sf_tile_tb;
   endtask
 
   // APB master
+  // A transfer that ends while the port is in reset must end at once with pslverr, and apb_in_reset tells
+  // the caller that it did. Reads of the snapshot registers may wait for the first snapshot after presetn.
+  bit apb_in_reset;
+  int apb_wait_largest;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit slave_error, input bit chained = 0);
     int wait_states;
+    bit snapshot_read;
+    snapshot_read = !write && (address == REG_STATUS || address == REG_BIST_FAIL || address == REG_PERR_COUNT);
     if (!chained) begin
       @(posedge pclk);
       #1;
@@ -647,10 +667,16 @@ module sf_tile_tb;
     wait_states = 0;
     forever begin
       #(PCLK_PERIOD_NS - 2.0);
+      apb_in_reset = !presetn || apb_release_edges < 2;
       if (apb_pready) begin
         break;
       end
       wait_states++;
+      if (apb_in_reset) begin
+        fail($sformatf("APB access to %h waits while the port is in reset", address));
+      end else if (!snapshot_read || apb_release_edges >= 2 + STATUS_WAIT_LIMIT) begin
+        fail($sformatf("APB access to %h waits at edge %0d after presetn", address, apb_release_edges + 1));
+      end
       if (wait_states > 16) begin
         fail("apb_pready never rose");
         break;
@@ -658,11 +684,14 @@ module sf_tile_tb;
       @(posedge pclk);
       #1;
     end
-    if (wait_states != 0) begin
-      fail($sformatf("APB access to %h took %0d wait states", address, wait_states));
+    if (wait_states > apb_wait_largest) begin
+      apb_wait_largest = wait_states;
     end
     read_data = apb_prdata;
     slave_error = apb_pslverr;
+    if (apb_in_reset && !apb_pslverr) begin
+      fail($sformatf("APB access to %h completed with OKAY while the port is in reset", address));
+    end
     @(posedge pclk);
     #1;
     apb_psel = 1'b0;
@@ -673,7 +702,7 @@ module sf_tile_tb;
     logic [31:0] unused;
     bit slave_error;
     apb_access(1'b1, address, data, unused, slave_error, chained);
-    if (slave_error != error_expected) begin
+    if (!apb_in_reset && slave_error != error_expected) begin
       fail($sformatf("APB write to %h: pslverr %0d, expected %0d", address, slave_error, error_expected));
     end
   endtask
@@ -681,27 +710,9 @@ module sf_tile_tb;
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit error_expected = 0);
     bit slave_error;
     apb_access(1'b0, address, '0, data, slave_error);
-    if (slave_error != error_expected) begin
+    if (!apb_in_reset && slave_error != error_expected) begin
       fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, slave_error, error_expected));
     end
-  endtask
-
-  // a write while presetn is low: whatever the slave answers, it must not take it
-  task automatic apb_write_in_reset(logic [11:0] address, logic [31:0] data);
-    @(posedge pclk);
-    #1;
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b1;
-    apb_paddr = address;
-    apb_pwdata = data;
-    @(posedge pclk);
-    #1;
-    apb_penable = 1'b1;
-    @(posedge pclk);
-    #1;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
   endtask
 
   task automatic apb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
@@ -727,7 +738,7 @@ module sf_tile_tb;
     apb_read(REG_STATUS, status);
   endtask
 
-  // STATUS reaches pclk through synchronizers: poll until it shows the state
+  // STATUS lags clk_core: poll until it shows the state
   task automatic wait_status(logic [31:0] mask, logic [31:0] value, int limit_reads, string what);
     logic [31:0] status;
     for (int attempt = 0; attempt < limit_reads; attempt++) begin
@@ -1058,16 +1069,19 @@ module sf_tile_tb;
     wait_register(REG_PERR_COUNT, 32'hFF, 32'h2, "PERR_COUNT before presetn");
     wait_status(32'h20, 32'h20, 20, "PERR before presetn");
 
-    // in mid-traffic, with a CLEAR and a CTRL write during the reset, neither of which may be taken
+    // In mid-traffic, with a CLEAR write, a CTRL write and a STATUS read during the reset. Each must end
+    // with pslverr, and neither write may be taken.
     apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL before presetn");
     push_random(1500, 4'b1111, 0, 63, 12, 50);
     repeat (300) @(step_done);
     fork
       apb_reset(12 * PCLK_PERIOD_NS);
       begin
+        logic [31:0] status;
         #(2 * PCLK_PERIOD_NS);
-        apb_write_in_reset(REG_CLEAR, 32'h1);
-        apb_write_in_reset(REG_CTRL, 32'h1);
+        apb_write(REG_CLEAR, 32'h1, 1);
+        apb_write(REG_CTRL, 32'h1, 1);
+        apb_read(REG_STATUS, status, 1);
       end
     join
     first_access_after_apb_reset(1'b0, REG_CTRL, 32'h0);
@@ -1119,6 +1133,7 @@ module sf_tile_tb;
     real core_length;
     real apb_length;
     int clears_done;
+    int clears_refused;
     int resets_read;
     core_length = RESET_MIN_CYCLES * clk_period_ns;
     apb_length = RESET_MIN_CYCLES * PCLK_PERIOD_NS;
@@ -1142,7 +1157,8 @@ module sf_tile_tb;
     repeat (random_range(50, 200)) @(step_done);
     apb_write(REG_CTRL, 32'h1);
     apb_reset(apb_length);
-    first_access_after_apb_reset(1'b0, REG_CTRL, 32'h0);
+    first_access_after_apb_reset(1'b0, REG_STATUS, 32'(SEQ_RUN));
+    apb_expect(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after minimum presetn");
     drain(20000, "after minimum presetn");
 
     // Together, asserted at once and then released at once. BIST_EN is set as the resets begin, so the
@@ -1185,9 +1201,11 @@ module sf_tile_tb;
 
     // presetn in each pclk cycle of a CLEAR write and of its handshake
     clears_done = 0;
+    clears_refused = 0;
     for (int offset = 0; offset < 9; offset++) begin
       logic [31:0] status;
       logic [31:0] count;
+      bit refused;
       make_parity_error(offset % BANKS, 40 + offset);
       wait_status(32'h20, 32'h20, 20, "PERR before CLEAR");
       apb_read(REG_PERR_COUNT, count);
@@ -1204,6 +1222,8 @@ module sf_tile_tb;
           presetn = 1'b1;
         end
       join
+      refused = apb_in_reset;
+      clears_refused += refused;
       repeat (8) @(posedge pclk);
       read_status(status);
       apb_expect(REG_PERR_COUNT, 32'hFF, count, "PERR_COUNT after presetn during CLEAR");
@@ -1213,6 +1233,8 @@ module sf_tile_tb;
       if (status[5]) begin
         repeat (200) @(step_done);
         apb_expect(REG_STATUS, 32'h20, 32'h20, "PERR after presetn during CLEAR");
+      end else if (refused) begin
+        fail("CLEAR that ended in the port's reset was done");
       end else begin
         clears_done++;
         make_parity_error((offset + 1) % BANKS, 120 + offset);
@@ -1223,7 +1245,9 @@ module sf_tile_tb;
       apb_write(REG_CLEAR, 32'h1);
       wait_status(32'h20, 32'h00, 20, "PERR cleared");
     end
-    $display("NOTE presetn in 9 cycles of a CLEAR: done in %0d, not done in %0d", clears_done, 9 - clears_done);
+    $display("NOTE presetn in 9 cycles of a CLEAR: done in %0d, not done in %0d, ended in the port's reset in %0d",
+             clears_done, 9 - clears_done, clears_refused);
+    $display("NOTE largest APB wait: %0d pclk cycles", apb_wait_largest);
 
     // rst_core_n in each clk_core cycle from the setup phase of a CLEAR write, through its request and
     // acknowledge, to the third of three STATUS reads chained after it
@@ -1580,7 +1604,7 @@ module sf_tile_tb;
     if (lnk_rx_ready || rx_ready_previous || sb_sf_pwr_en || sb_park_ack) begin
       fail({where, ": tile not held in FATAL"});
     end
-    repeat (4) @(posedge pclk);
+    repeat (STATUS_LAG_CYCLES) @(posedge pclk);
     wait_status(32'h1F, 32'h1F, 4, {where, ": FATAL and PWR_FATAL"});
   endtask
 
@@ -1625,6 +1649,7 @@ module sf_tile_tb;
     link_queue.delete();
     core_reset(5 * clk_period_ns);
     wait_running(20000, "recovery by rst_core_n");
+    repeat (STATUS_LAG_CYCLES) @(posedge pclk);
     apb_expect(REG_STATUS, 32'h1F, SEQ_RUN, "STATUS after recovery");
     push_random(600, 4'b1111, 0, SETS - 1, 8, 50);
     drain(20000, "after recovery");
@@ -1749,23 +1774,156 @@ module sf_tile_tb;
     drain(20000, "after last recovery");
   endtask
 
+  // STATUS read back to back from before rst_core_n, after a failed BIST, until the bring-up has been in INIT
+  // for a while. No read may show BIST_DONE with BIST_PASS. Every other time a BIST_FAIL read follows each
+  // STATUS read, and one that the next STATUS read brackets with BIST_DONE must show the old failure.
+  int bist_reset_sweeps;
+
+  task automatic bist_reset_reads(logic [19:0] old_fail, string where);
+    logic [31:0] status [$];
+    logic [31:0] fail_bits [$];
+    bit with_fail_reads;
+    with_fail_reads = bist_reset_sweeps % 2 == 1;
+    bist_reset_sweeps++;
+    fork
+      begin
+        int init_reads;
+        init_reads = 0;
+        @(posedge pclk);
+        #1;
+        while (init_reads < 20 && status.size() < 1000) begin
+          logic [31:0] data;
+          bit slave_error;
+          apb_access(1'b0, REG_STATUS, '0, data, slave_error, 1);
+          status.push_back(data);
+          init_reads += data[3:0] == SEQ_INIT;
+          if (with_fail_reads) begin
+            apb_access(1'b0, REG_BIST_FAIL, '0, data, slave_error, 1);
+            fail_bits.push_back(data);
+          end
+        end
+      end
+      begin
+        repeat (8) @(posedge pclk);
+        core_reset(5 * clk_period_ns);
+      end
+    join
+    if (status[0][7:6] != 2'b01) begin
+      fail($sformatf("%s: STATUS %h before rst_core_n, expected a failed BIST", where, status[0]));
+    end
+    if (status[$][3:0] != SEQ_INIT) begin
+      fail($sformatf("%s: no STATUS read showed INIT after rst_core_n", where));
+    end
+    foreach (status[index]) begin
+      if (status[index][7:6] == 2'b11) begin
+        fail($sformatf("%s: STATUS read %0d after a failed BIST is %h, BIST_DONE with BIST_PASS", where, index,
+                       status[index]));
+      end
+      if (index > 0 && status[index][6] && !status[index - 1][6]) begin
+        fail($sformatf("%s: BIST_DONE read one again at STATUS read %0d, before BIST ran", where, index));
+      end
+      if (with_fail_reads && index + 1 < status.size() && status[index + 1][6] && fail_bits[index] !== 32'(old_fail)) begin
+        fail($sformatf("%s: BIST_FAIL read %0d is %h while BIST_DONE reads one, expected %h", where, index,
+                       fail_bits[index], old_fail));
+      end
+    end
+  endtask
+
   // BIST in the bring-up after rst_core_n, with and without a stuck bit. The fault is removed once BIST_DONE
   // reads one, or release_cycles after the release of rst_core_n.
+  logic [19:0] bist_last_fail;
+
   task automatic bist_bring_up(logic [19:0] expected_fail, string where, int first_set = 0,
                                longint release_cycles = 0);
-    core_reset(5 * clk_period_ns);
+    if (bist_last_fail != 0 && release_cycles == 0) begin
+      bist_reset_reads(bist_last_fail, where);
+    end else begin
+      core_reset(5 * clk_period_ns);
+    end
     if (release_cycles > 0) begin
       `WAIT_FOR(cycle >= core_reset_release_cycle + release_cycles, 20000, {where, ": release of the fault"})
       fault_clear();
     end
-    // STATUS lags clk_core by up to three pclk cycles: let the reset reach it first
-    repeat (4) @(posedge pclk);
+    repeat (STATUS_LAG_CYCLES) @(posedge pclk);
     apb_expect(REG_STATUS, 32'h40, 32'h0, {where, ": BIST_DONE while BIST runs"});
     wait_status(32'h40, 32'h40, 2000, {where, ": BIST_DONE"});
     fault_clear();
     apb_expect(REG_STATUS, 32'hC0, expected_fail == 0 ? 32'hC0 : 32'h40, {where, ": BIST_PASS"});
     apb_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'(expected_fail), {where, ": BIST_FAIL"});
+    bist_last_fail = expected_fail;
     wait_running(40000, {where, ": running after BIST"});
+    push_random(300, 4'b1111, first_set, SETS - 1, 8, 50);
+    drain(20000, where);
+  endtask
+
+  // An unpark with BIST_EN set runs BIST again, here with a bank SRAM bit stuck at 0 (+unpark_sram=line_buffer
+  // puts it in a line buffer SRAM), while the regulator takes 400 cycles to raise the rail. STATUS is read back
+  // to back from STATUS_LAG_CYCLES after sb_park_ack falls. BIST_DONE must read 0 from POWER_UP until this
+  // bring-up's BIST has finished, and then give its result.
+  task automatic bist_unpark(string where);
+    logic [31:0] status;
+    logic [19:0] expected_fail;
+    bit slave_error;
+    bit states_seen [16];
+    int reads;
+    int rises;
+    int first_set;
+    string unpark_sram;
+    park_to_completion(40000, {where, ": park"});
+    if (!$value$plusargs("unpark_sram=%s", unpark_sram)) begin
+      unpark_sram = "bank";
+    end
+    if (unpark_sram == "line_buffer") begin
+      int memory;
+      memory = random_range(0, 3);
+      expected_fail = 20'(1) << memory;
+      first_set = 0;
+      fault_set_stuck("fakeram7_64x256", $sformatf("u_line_buffer g_sram[%0d]", memory), random_range(0, 63),
+                      random_range(0, 255), 1'b0);
+    end else begin
+      int bank;
+      int memory;
+      string bank_memories [4] = '{"u_tag0", "u_tag1", "u_sharer0", "u_sharer1"};
+      bank = random_range(0, BANKS - 1);
+      memory = random_range(0, 3);
+      expected_fail = 20'(1) << (4 + 4 * bank + memory);
+      first_set = SETS / 2;
+      fault_set_stuck("fakeram_256x128", $sformatf("u_bank%0d %s", bank, bank_memories[memory]),
+                      random_range(0, SETS / 2 - 1), random_range(0, 127), 1'b0);
+    end
+    regulator_rise_ns = 400 * clk_period_ns;
+    rises = rx_ready_rises;
+    sb_park_req = 1'b0;
+    `WAIT_FOR(!sb_park_ack, 100, {where, ": sb_park_ack to fall"})
+    repeat (STATUS_LAG_CYCLES) @(posedge pclk);
+    #1;
+    foreach (states_seen[state]) begin
+      states_seen[state] = 0;
+    end
+    reads = 0;
+    forever begin
+      apb_access(1'b0, REG_STATUS, '0, status, slave_error, 1);
+      reads++;
+      if (reads == 1 && status[3:0] != SEQ_POWER_UP) begin
+        fail($sformatf("%s: first STATUS read after sb_park_ack fell is %h, expected POWER_UP", where, status));
+      end
+      if (status[6] || reads >= 1000) begin
+        break;
+      end
+      states_seen[status[3:0]] = 1;
+    end
+    if (!states_seen[SEQ_POWER_UP] || !states_seen[SEQ_SETTLE] || !states_seen[SEQ_INIT]) begin
+      fail($sformatf("%s: BIST_DONE read one at STATUS %h before POWER_UP, SETTLE and INIT had read zero", where,
+                     status));
+    end
+    apb_expect(REG_STATUS, 32'hC0, 32'h40, {where, ": BIST_PASS"});
+    apb_expect(REG_BIST_FAIL, 32'hFFFF_FFFF, 32'(expected_fail), {where, ": BIST_FAIL"});
+    $display("NOTE %s: %0d STATUS reads until BIST_DONE", where, reads);
+    fault_clear();
+    regulator_rise_ns = 40.0;
+    bist_last_fail = expected_fail;
+    `WAIT_FOR(rx_ready_rises > rises, 20000, {where, ": lnk_rx_ready after unpark"})
+    `WAIT_FOR(link_credits == INGRESS_DEPTH, 100, {where, ": credit pool after unpark"})
     push_random(300, 4'b1111, first_set, SETS - 1, 8, 50);
     drain(20000, where);
   endtask
@@ -1780,6 +1938,7 @@ module sf_tile_tb;
     apb_write(REG_CTRL, 32'h1);
     bist_bring_up(20'h0, "clean BIST");
     bring_up_cycles = rx_ready_rise_cycle - core_reset_release_cycle;
+    bist_unpark("BIST at an unpark");
 
     // The init walk after BIST clears what BIST left. A 1 stuck in the last word of a tag SRAM through BIST
     // stays stored once the fault is removed, here BIST_WALK_MARGIN cycles before the end of the bring-up,
@@ -1790,7 +1949,7 @@ module sf_tile_tb;
       push_response(next_fresh_line(0, SETS - 1), cluster_in(quadrant), 1'b0);
     end
     drain(4000, "lookups in the last set");
-    repeat (4) @(posedge pclk);
+    repeat (STATUS_LAG_CYCLES) @(posedge pclk);
     apb_expect(REG_PERR_COUNT, 32'hFF, 32'h0, "PERR_COUNT after the init walk");
     apb_expect(REG_STATUS, 32'h20, 32'h0, "STATUS.PERR after the init walk");
 
@@ -2228,12 +2387,17 @@ module sf_tile_tb;
     credits_checked = 0;
     fresh_serial = 0;
     bank0_line_serial = 0;
+    apb_release_edges = 0;
+    apb_in_reset = 0;
+    apb_wait_largest = 0;
+    bist_reset_sweeps = 0;
+    bist_last_fail = '0;
 
     case (test_name)
       "workload": timeout_ns = 60000;
       "reset_min": timeout_ns = 120000;
       "park": timeout_ns = 80000;
-      "bist": timeout_ns = 60000;
+      "bist": timeout_ns = 80000;
       default: timeout_ns = 40000;
     endcase
     fork
