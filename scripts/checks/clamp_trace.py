@@ -141,7 +141,7 @@ def trace_enable(nets, net, group, bank):
 
 
 def enable_sources(nets, group, bank):
-    """Flops, ports and other sources within six gates before a bank's enable net"""
+    """Flops, ports and other sources within six gates before a bank's enable net, buffers and inverters aside"""
     enable_name = f"u_bank_port{bank}'s {group}_open"
     matches = {net for net in nets.names if net[0] != "const" and enable_of(nets, net) == (group, bank)}
     if len(matches) != 1:
@@ -156,6 +156,25 @@ def enable_sources(nets, group, bank):
             drivers = nets.drivers(net)
             if len(drivers) != 1:
                 return None, f"{bit_label(net)} before {enable_name} has {len(drivers)} drivers"
+            # Buffers and inverters that repair puts on the net count as no gate
+            for _ in range(64):
+                instance = drivers[0][0]
+                if instance is None or not (BUFFER_MASTER.match(instance.master)
+                                            or INVERTER_MASTER.match(instance.master)):
+                    break
+                source = input_bit(instance, "A")
+                if source is None:
+                    return None, f"cannot follow {instance.name} before {enable_name}"
+                net = nets.find(source)
+                if net[0] == "const":
+                    break
+                drivers = nets.drivers(net)
+                if len(drivers) != 1:
+                    return None, f"{bit_label(net)} before {enable_name} has {len(drivers)} drivers"
+            else:
+                return None, f"the buffers before {enable_name} are more than 64 deep"
+            if net[0] == "const":
+                continue
             instance, name, _, _ = drivers[0]
             if instance is None:
                 sources.add(f"port {name}")
@@ -170,7 +189,7 @@ def enable_sources(nets, group, bank):
         frontier = following
         if not frontier:
             return sources, None
-    return None, f"the logic before {enable_name} is deeper than six gates"
+    return None, f"the logic before {enable_name} is deeper than six gates, buffers and inverters aside"
 
 
 def main():
