@@ -487,13 +487,31 @@ namespace eval upf_check {
     return "its enable passes more than 64 buffers"
   }
 
-  # Flops and ports within six gates before a net
+  # The net at the head of the buffers and inverters that drive a net
+  proc through_buffers {net} {
+    for {set step 0} {$step < 64} {incr step} {
+      set pins [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $pins] != 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+        return $net
+      }
+      set cell [get_cells -of_objects $pins]
+      lassign [output_function $cell] output function
+      if {![regexp {^!?([A-Z]+)$} $function -> input] || [cell_input $cell $input] eq ""} {
+        return $net
+      }
+      set net [get_nets -quiet -of_objects [cell_input $cell $input]]
+    }
+    return $net
+  }
+
+  # Flops and ports within six gates before a net, buffers and inverters aside
   proc net_sources {net} {
     set sources {}
     set frontier [list $net]
     for {set level 0} {$level < 6 && [llength $frontier] > 0} {incr level} {
       set following {}
       foreach net $frontier {
+        set net [through_buffers $net]
         foreach port [get_ports -quiet -of_objects $net] {
           if {[get_property $port direction] eq "input"} {
             lappend sources "port [get_full_name $port]"
@@ -516,7 +534,7 @@ namespace eval upf_check {
       set frontier $following
     }
     if {[llength $frontier] > 0} {
-      lappend sources "logic deeper than six gates"
+      lappend sources "logic deeper than six gates, buffers and inverters aside"
     }
     return [lsort -unique $sources]
   }
