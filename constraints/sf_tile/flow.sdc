@@ -77,6 +77,10 @@ set_output_delay {*}$core_clock -min 0 [get_ports {sb_park_ack sb_sf_pwr_en}]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$shift_clock -max 4000 $test_inputs
 set_input_delay {*}$shift_clock -min 0 $test_inputs
+# The pclk chain's input is also timed against pclk, as the functional modes time it,
+# so that hold repair sees the pclk tree's latency at the chain's first flop.
+set_input_delay {*}$apb_clock -max 4000 -add_delay [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports {scan_in[8]}]
 set_output_delay {*}$shift_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$shift_clock -min 0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -max 440 -add_delay [get_ports scan_out*]

@@ -60,12 +60,17 @@ set_output_delay {*}$core_clock -max 440 [get_ports {sb_park_ack sb_sf_pwr_en}]
 set_output_delay {*}$core_clock -min 0 [get_ports {sb_park_ack sb_sf_pwr_en}]
 
 # scan pins, idle in this mode
-set_input_delay {*}$core_clock -max 440 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 # With scan_en at 0 every scan flop takes its functional input, and scan_in reaches
 # nothing but scan inputs (SI), of tile flops or through a bank's scan_in port. The
 # pins come from the far end of the bottom edge, so their paths are timed in shift mode
-# alone. The testbench drives random values on scan_in in every functional run.
+# alone. The testbench drives random values on scan_in in every functional run. The
+# pclk chain's pin is referred to pclk, as the APB pins are, so that its false path is
+# not a clk_core to pclk crossing without a bound.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$core_clock -max 440 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[8]}]
 set_false_path -from [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 440 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
