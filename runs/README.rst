@@ -706,6 +706,42 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - 3 splits (``r31``: 8), 778 leaf balance buffers (766), mean register arrival 580.3 ps (580.2)
      - 412.7 x 318.9
      - not yet in a run
+   * - ``r32``
+     - both
+     - ``make signoff`` from a clean clone of ``d37da8f`` (status snapshot, APB errors in reset, ``BIST_EN``
+       taken as the sequencer left ``OFF``); stopped at the tile's global route
+     - bank +1.8
+     - not read
+     - bank +6.8
+     - not reached
+     - bank sign-off failed on the old testbench's expectations and, in gate simulation from all ones, on a
+       BIST run at power-up from the power-up value of ``CTRL.BIST_EN`` (fixed in ``a4c62b3``)
+     - 412.7 x 318.9
+     - stopped
+   * - ``r33``
+     - both
+     - ``make signoff`` from a clean clone of ``a4c62b3``, with the testbench commits pulled in before the
+       tile's sign-off run and a second bank sign-off run on them
+     - bank +1.8; tile +42.4 placed (the repair's own figure, ideal clocks), -42.2 after the tree step
+       (estimate); -126.9 in the sign-off run
+     - tile -0.95 ns after the tree step (77 endpoints), -10.36 ns in the sign-off run (421)
+     - bank +6.8; tile +12.3 at SS and +10.0 at FF after the tree step; -6.4 at FF in the sign-off run
+       (``scan_in[8]`` in ``banks_off``)
+     - tile 0 (12.4 min)
+     - bank SIGNOFF PASS (own checks 2 of 2); tile 0 router violations after iteration 7 (45 min), sign-off 25
+       passed, slack and electrical open, clocks and constrained failed on a stale pending row and one path
+     - 412.7 x 318.9
+     - every clock item passes; mean ``clk_core`` arrival 515.3 ps
+   * - ``r33e``
+     - sf_tile
+     - ``make tile-eco`` on ``r33``'s routed database, 4 threads, 100 setup moves a phase
+     - -126.9 before, -20.0 after the repair (its own figure, flow extraction)
+     - -10.29 ns before (411 endpoints)
+     - -0.7 at FF before, +10.0 after the repair (107 hold buffers)
+     - incremental, 2,737 nets
+     - 30,519 after iteration 0; not ended by the landing
+     - 412.7 x 318.9
+     - 325 cells added, 926 resized
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -732,4 +768,5 @@ their probes, in ``r28_tile_resistance_aware.rst``), and the pins clear of the M
 first detailed routing of the committed floorplan to end and its sign-off run (``r30``, ``r30cl``, in
 ``r30_tile_pins_and_route.rst``), and the clamps at the bank pins with an enable pair for each bank, the tree's
 leaf split and the timing ECO on a routed tile (``r31``, ``r30t``, ``r30e``, ``r31s``, in
-``r31_tile_clamps_at_pins.rst``).
+``r31_tile_clamps_at_pins.rst``), and the APB status, BIST and reset mends through ``make signoff`` with the
+timing ECO on its routed tile (``r32``, ``r33``, ``r33e``, in ``r33_status_snapshot_rerun.rst``).

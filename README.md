@@ -20,82 +20,81 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | responses at ingress, peak workload | 1,000 a kcycle | 1,000 | `r8_bank_routed` (bench), commit 286eec3 |
 | lookups of one bank | 500 a kcycle | 500 | `r8_bank_routed` (bench) |
 | ingress to egress, no contention | at most 10 cycles | 10 | `r8_bank_routed` (bench) |
-| mutants caught, tile (all, control) | 26 of 30, 14 of 20 | 28, 17 | `signoff --only mutants` on the bench of commit f47becb |
-| mutants caught, bank (all, control) | 26 of 30, 14 of 20 | 29, 16 | `signoff --only mutants` on the bench of commit f47becb |
+| mutants caught, tile (all, control) | 26 of 30, 14 of 20 | 27, 18 | `signoff --only mutants` on the bench and RTL of commit 655119f (`build/signoff/bench26`) |
+| mutants caught, bank (all, control) | 26 of 30, 14 of 20 | 29, 16 | `r33` bank sign-off |
 | coverage, lines and branches | 90% | 100% and 100% at both levels | `signoff --only coverage`, commit 3c7601e |
 | tile logic cells (synthesized, buffers and banks aside) | 17,000 planned, at most 51,000 | 45,703 | `signoff --only size`, commit efecda2 |
 | bank cells (placed, taps aside) | 25,000 planned, at most 50,000 | 21,170 | `r14_make_signoff` |
 | bank utilization | 52% | 54.5% (routed, fill aside) | `r19a`, and `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1, at most 17,100 um² | 125.55 x 135.54 um, 17,017 um² | `r8_bank_routed` |
 | tile outline | at most 145,000 um² of bounding box | 412.67 x 318.87 um, 131,587 um² | `r22` (floorplan of commit 580a918) |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r31` (`make signoff`, commit 67a054f), as in `r30`, `r28`, `r26` and `r19a` |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r33` (`make signoff`, commit a4c62b3), as in `r31`, `r30`, `r28` and `r26` |
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
-| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r31` (`make signoff`), as in `r30`, `r28` and `r26` |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r33` (`make signoff`), as in `r31`, `r30`, `r28` and `r26` |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | +51.3 ps with ideal clocks after the placed repair's 60 ps margin (estimate, probe) | `r31` (`make signoff`), the committed floorplan |
-| tile setup slack after the tree step, SS | at least 0 | -28.9 ps, 99 endpoints, -0.84 ns (estimate) | `r31` |
-| tile setup slack at global route, SS | at least 0 | -19.6 ps, 27 endpoints, -0.10 ns, worst from `mesh3_ready` into port 3's select copies, no bank-output path among the worst (estimate) | `r31`'s global-route database (probe) |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | 617.0 to 621.9 ps at the bank pins with the banks' insertion (estimate; 553.0 to 569.0 ps in `r30`; the leaves of two buffer SRAMs see up to 205 ps of input slew and set the balance target) | `r31` tree step |
+| tile setup slack after placement, SS | no worse than -44 ps | +42.4 ps with ideal clocks after the placed repair's 60 ps margin (the repair's own figure, estimate) | `r33` (`make signoff`), the committed floorplan |
+| tile setup slack after the tree step, SS | at least 0 | -42.2 ps, 77 endpoints, -0.95 ns, worst on a buffer SRAM's address (estimate) | `r33` |
+| tile setup slack at global route, SS | at least 0 | not read in `r33`; -19.6 ps, 27 endpoints, -0.10 ns in `r31` (probe, estimate) | `r31`'s global-route database |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | mean `clk_core` arrival 515.3 ps after the tree step; bank registers through the tile 517.3 to 558.3 ps on the routed tile (clock-skew check) | `r33` |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
-| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -110.0 ps setup at SS (563 endpoints, the ports' release paths into their output stages), -6.6 ps hold at FF (3 endpoints, `meshQ_ready`), with the flow's extraction (probe); `r30`'s sign-off: -259.3 ps (two scan inputs, now false), then -103.5 ps | `r31` routed database; `r30` sign-off run |
-| tile global routing | no overflow | 0 after 10 extra iterations (31.4 min with pin access) in `r31`; 0 with resistance-aware layer assignment in `r30` (23.4 min; 19.4 min in `r28`); 0 after 11 congestion iterations without it (`r27`); 19 after ten (`r26g`), 207 with the rows abutting (`r25c`), 988 with the block centred (`r22`) | `r31`, `r30` (`make signoff`) |
-| tile detailed routing | no violations | 0 after seven iterations in `r31` (51,968, 17,758, 15,784, 1,251, 153, 7, 0), 2 h 31 min at 14 threads beside other runs; 0 after nine in `r30` (2 h 3 min), with the pins clear of the M5 straps; `r28` stalled near 100 (pins against the straps), `r19a` ended with 26,078 after two iterations on the old floorplan | `r31`, `r30` (`make signoff`); `r28`; `r19a` sign-off run |
-| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.80%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views); VDD 8.33%, VSS 10.71% with the old grid | `r30` sign-off run; `r19a` sign-off run |
-| port register skew at the tile | at most 44.4 ps | within the limit at SS, TT and FF; clock-pin slew at TT 69.9 ps against 60 ps on 36 store leaves | `r30` sign-off run |
+| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -126.9 ps setup at SS (421 endpoints, the ports' release paths into their output stages), hold -6.4 ps at FF (`scan_in[8]` in `banks_off`), and the ECO on it (`r33e`) not routed to its end by the landing | `r33` sign-off run |
+| tile global routing | no overflow | 0 in `r33` (12.4 min) and `r31`; 19 after ten iterations with the SRAMs abutting (`r26g`), 988 with the block centred (`r22`) | `r33`, `r31` (`make signoff`) |
+| tile detailed routing | no violations | 0 after eight iterations (50,909, 16,702, 14,632, 1,077, 116, 8, 3, 0), 45 min; sign-off routing, DRC and LVS pass | `r33` (`make signoff`) |
+| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.65%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views) | `r33` sign-off run |
+| port register skew at the tile | at most 44.4 ps | 23.1 ps at SS, 16.9 ps at TT, 14.8 ps at FF; clock-pin slew at TT 52.1 ps against 60 ps | `r33` sign-off run |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
 and placed slack on estimated wires, so they are estimates.
 
 ## Status
 
-**The design is not signed off.** The bank is signed off (`sf_bank: SIGNOFF PASS; own checks 2 of 2 passed`
-in `r30`, `make signoff` from a clean checkout next to the project, with the same figures as `r28`, `r26` and `r19a`).
-The tile went to GDS in `r19a` with its old floorplan and failed sign-off on routing, DRC, LVS, slack, clocks,
-electrical limits and IR drop.
+**The design is not signed off.** The bank is signed off (`sf_bank: SIGNOFF PASS; own checks 2 of 2 passed` in
+`r33`, a `make signoff` from a clean clone of commit a4c62b3 next to the project, with the same figures as in
+`r31`, `r30` and `r28`).
 
-Since then the tile's floorplan has been revised from a measurement of `r19a`'s wire (`runs/r20_tile_wire_demand.rst`,
-`runs/r21_tile_floorplan_revision.rst`): the hub arm is 48 um high, the mesh 2 and 3 pins spread over the arm's end,
-and placement density is 0.45. The grid and bumps were redesigned at the causes of the IR drop, the banks get their
-clock through a trunk of their own, and the tree step repairs setup on its worst endpoints. The revision was
-reviewed (rows 22 to 31 of `doc/design_review.rst`). The buffer SRAMs stand 20 um west of the hub's middle in
-two rows with a 16.2 um gap, and global route reaches no overflow with resistance-aware layer assignment
-(`runs/r26_tile_sram_gap.rst`, `runs/r28_tile_resistance_aware.rst`).
+The tile went to GDS in `r33` with the same RTL (`runs/r33_status_snapshot_rerun.rst`). Its sign-off run passed
+25 items, among them routing, DRC, LVS, IR drop (VDD 1.65%, VDD_SF 1.66%, VSS 1.44%), crossings, equivalence,
+the bench, gate simulation and every clock item (port skew 23.1 ps at SS, clock-pin slew 52.1 ps at TT). It
+failed `clocks` only on a pending row under which nothing failed any more, now removed, and `constrained` on one
+path from `scan_in[8]`, which commit 9c69c57 fixes in the SDC. Slack and electrical stay open:
 
-In `r30` (`make signoff`) the tile's detailed routing ended with no violation for the first time on the committed
-floorplan, after nine iterations, once the M5 pins kept clear of the M5 supply straps; `r28` had stalled near 100
-markers between pins and straps (`runs/r30_tile_pins_and_route.rst`). On that routed tile sign-off passes routing, DRC, LVS
-and IR drop (VDD 1.80%, VDD_SF 1.66%, VSS 1.44% against 2.0%). It fails setup at SS (-259.3 ps on two scan
-inputs timed in the functional mode, and down to -103.5 ps on the output stages of mesh port 2 and the buffer
-SRAMs' address paths from `u_bank0`'s messages), hold at FF on two endpoints (-5.0 ps), the slew limit on 525
-pins at SS, and one crossing entry, which the next run's configuration fixes. The bank's messages reach
-clamps that placement drew 175 um into the hub, so the bank's output stage drives that wire; moving the clamps
-to the pins alone made their shared enable the worst path instead. The port register skew now passes; the clock-pin slew at TT
-misses on 36 store leaves (69.9 ps against 60 ps). The tile's own checks had not all ended when the work was landed.
+* setup -126.9 ps at SS over 421 endpoints, the ports' release registers and buffer read returns into their
+  output stages, which routing costs about 100 ps against the tree step's estimate;
+* hold -6.4 ps at FF in `banks_off` on `scan_in[8]` into the `pclk` chain's first flop, which the flow timed
+  against `scan_clk` alone (its SDC now refers the pin to `pclk` too), and -0.7 ps on one ingress scan input;
+* 637 pins over the slew limit at SS, worst 0.715 ns on a placement repair buffer's long wire.
 
-In `r31` (`make signoff`, `runs/r31_tile_clamps_at_pins.rst`) each bank's clamps take their enables from a
-register pair of their own in the power sequencer (design review rows 32 to 36), and the clamps are held at the
-bank pins through global placement. The bank's outputs then drive only a stub to their clamps: the tree step
-ended at -28.9 ps (-108.5 ps in `r30`) and global route at -19.6 ps over 27 endpoints (-46.2 ps over 37), with no
-bank-output path among the worst. `scan_in` is false in the functional modes. The bank passed again (SIGNOFF
-PASS, own checks 2 of 2). The tile's detailed routing ended with no violation after seven iterations, but setup
-on the routed tile reads -110.0 ps at SS over 563 endpoints (flow extraction, probe): routing cost the ports'
-release paths into their output stages about 90 ps against the global-route estimate. The timing ECO that should
-take those up now repairs past its old stop on `r30` (-103.5 to -40.2 ps by its own figures) but has not yet
-been routed to its end. The tile's sign-off run of `r31` had passed 15 items (crossings 12 of 12, equivalence and gate simulation among
-them) and left slack (setup -110.0 ps at SS, hold -0.8 ps at FF) and electrical (629 pins over slew at SS) open
-when the work was landed, and was stopped.
+The timing ECO (`make tile-eco`, outside `make signoff` and CI) ran on `r33`'s routed database with commit
+859d34e's script (`r33e`). Its repair took the flow extraction's -126.9 ps to -20.0 ps by its own figures and hold
+to +10.0 ps; its detailed routing had not ended when the work was landed.
 
-The four-state reset simulation of `r19a`'s gate netlists missed by a zero-delay race in the simulation, not in
-the netlists, and passes with a 10 ps clock-to-output time in the flops' models. The power cycle now runs on the
-gate netlists of both levels, and the UPF names every clamp and is read against the final netlists. The hand-off
-views now carry their supplies, setup and hold margins with the levels' derates and early clock-to-output
-arcs, and each clock-to-output arc carries the growth with load of the wire between its driver and the port.
-Checked against `r19a`'s routed databases (`make handoff-check`, views written again by the current abstract
-step) both levels' views pass at SS, TT and FF; the tile's missed by up to 10.3 ps before that change. Flat timing now reads each net across a bank's edge whole, and the hand-off IR drop
-of both levels added is an own check (`make ir-handoff`). The integration notes are in `doc/integration.rst`.
-Every open item is listed in `signoff/pending` with its figure and cause. The RTL is frozen from commit 909f969
-on (see the specification, section Verification).
+Every open item is listed in `signoff/pending` with its figure and cause.
+
+The RTL changed after its freeze (commit 909f969) for four faults of the APB registers and the power sequencer
+(commits d37da8f and a4c62b3). `STATUS`, `BIST_FAIL` and `PERR_COUNT` cross to `pclk` as one snapshot, the APB
+port answers every transfer with `PSLVERR` while it is in reset, and `BIST_DONE` falls when an unpark with BIST
+starts. The testbench checks each fault, and the unit testbench of `sf_apb_regs` (`make apb-regs-test`, in CI)
+reads the snapshot against skewed inputs. Each check fails on the RTL of commit 5d32560 (`tb/README.rst`). The
+testbench also found an older miss that stays open: at an unpark with `BIST_EN` set the line buffer SRAMs are
+not tested again (`line_buffer_bist_unpark` in `signoff/pending`).
+
+The integration notes are in `doc/integration.rst`.
+
+### Limits of the own checks
+
+* The four-state reset simulation of gate netlists passes only with a 10 ps clock-to-output time in the flops'
+  models; with none it misses on a zero-delay race of the simulation.
+* The UPF check and the clamp trace look for the sources of a bank's enable at most six gates back, buffers and
+  inverters aside. The UPF check's own quick synthesis, used only where the flow has not synthesized the tile,
+  keeps the hierarchy and reports 472 faults on this machine's OpenROAD; `make ci` runs it on the flow's netlist.
+* The power-cycle simulation reports its faults at power-on, not at the park that caused them.
+* No check ties the scan chain ends to their pins.
+* The hand-off check times the views at the constraints' 5 fF load alone.
+* The testbench sees the clamp enables only through the bank outputs, so a fault in which one bank's two enable
+  copies differ passes it.
+* Reads of `STATUS`, `BIST_FAIL` and `PERR_COUNT` after `presetn` wait for a snapshot from `clk_core`, so they
+  do not complete while `clk_core` is stopped.
 
 ## Layout of the repository
 
@@ -130,7 +129,8 @@ that ORs writes into the word.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the lock comparison, design, bench, mutants
-and coverage at both levels, the bank through placement, the early checks of both levels, the floorplan check
+and coverage at both levels, the unit testbench of the APB registers with its planted fault, the bank through
+placement, the early checks of both levels, the floorplan check
 of the bank with its planted faults, the UPF check, the bank's scan shift simulation and chain faults, and
 the RTL reset simulation and clamp trace with their planted faults. It prints a closing tally.
 
@@ -138,7 +138,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 |---|---|
 | `make ci` | the CI checks above |
 | `make bank-place`, `make bank-abstract` | the bank to detailed placement, and its placed LEF and Liberty views |
-| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`); the routed database's guides are loaded as every net's global route before the repair, the tile's setup repair works on its worst endpoint for 40 moves a phase, and the touched nets are rerouted with those whose kept wire ends on a pin at a routing-grid line; the tile's ECO has not yet been routed to its end |
+| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`): slew and capacitance repair, then setup (the tile's on its worst endpoint, 40 moves a phase by default, `TILE_ECO_SETUP_ARGS`) and hold; the routed guides serve as every net's global route, and the touched nets are rerouted with those whose kept wire ends on a pin at a routing-grid line. Neither is part of `make signoff`; `make signoff TILE_ROUTED=tile-eco-take` signs off the tile's ECO instead of its flow database |
 | `make bank-final`, `make bank-views` | the bank to GDS, and its views from the routed database, one corner a session |
 | `make tile-place` | the tile to global placement on the placed bank's views |
 | `make tile-placed` | the tile to detailed placement on the placed bank's views, beside the bank's tree and routing |
@@ -149,6 +149,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 | `make floorplan-check-tile` | the tile's floorplan check, after `tile-place` |
 | `make model` | both Murphi models and their seeded faults |
 | `make upf-check` | reads the UPF in OpenROAD and checks it against the synthesized netlist |
+| `make apb-regs-test` | the unit testbench of `sf_apb_regs` at two seeds, and on the planted bit-by-bit crossing of `tests/cases/apb_regs_bitwise.sv`, which must fail |
 | `make upf-final` | reads each level's UPF against its final netlist and checks every clamp that the tile's UPF names |
 | `make handoff-check` | reads each level's LEF and Liberty from `build/handoff` in a fresh session and compares pins and port timing with the routed database at each corner |
 | `make ir-handoff` | the static IR drop of both levels added, on each rail at 1.25 times the peak workload's power, from the routed databases and both sign-off power runs (after them, in `make signoff`) |
