@@ -29,16 +29,16 @@ sf_tile,bench_window_start_ns,15177
 sf_tile,bench_window_victim_sharers_max,2
 sf_tile,bench_window_victim_sharers_min,2
 sf_tile,bench_window_victims,2000
-sf_tile,cell_area_um2,9482.44
-sf_tile,core_area_um2,126242
-sf_tile,die_area_um2,126796
-sf_tile,excepted_endpoints,196
-sf_tile,exceptions,26
-sf_tile,hold_slack_ns,-0.101019
+sf_tile,cell_area_um2,9253.81
+sf_tile,core_area_um2,131021
+sf_tile,die_area_um2,131587
+sf_tile,excepted_endpoints,211
+sf_tile,exceptions,27
+sf_tile,hold_slack_ns,-0.006359
 sf_tile,max_delays_ns,0.888
 sf_tile,period_ns,0.888
-sf_tile,power_mw,198.838
-sf_tile,setup_slack_ns,-0.664267
-sf_tile,synth_cells,52267
-sf_tile,timed_endpoints,66168
-sf_tile,wire_length_um,1.15351e+06
+sf_tile,power_mw,194.197
+sf_tile,setup_slack_ns,-0.126883
+sf_tile,synth_cells,52449
+sf_tile,timed_endpoints,66345
+sf_tile,wire_length_um,1.12941e+06
