@@ -69,7 +69,11 @@ The timing ECO (`make tile-eco`, outside `make signoff` and CI) ran on `r33`'s r
 859d34e's script (`r33e`). Its repair took the flow extraction's -126.9 ps to -20.0 ps by its own figures and hold
 to +10.0 ps; its detailed routing had not ended when the work was landed.
 
-Every open item is listed in `signoff/pending` with its figure and cause.
+On `r33`'s final databases the own checks pass scan shift, both four-state reset simulations, the power cycle,
+the hand-off check (both levels' views at SS, TT and FF) and the hand-off IR drop (VDD 2.12%, VDD_SF 2.40%,
+VSS 2.28% at 1.25 times peak power, against 3.0%). Flat timing fails on the design's own misses above. The clamp
+trace and the final UPF check missed there by counting repair buffers as gates; corrected, both pass on `r33`'s
+final netlist. Every open item is listed in `signoff/pending` with its figure and cause.
 
 The RTL changed after its freeze (commit 909f969) for four faults of the APB registers and the power sequencer
 (commits d37da8f and a4c62b3). `STATUS`, `BIST_FAIL` and `PERR_COUNT` cross to `pclk` as one snapshot, the APB
