@@ -25,10 +25,11 @@ bank-eco: $(FLOW_BANK_RESULTS)/6_final.odb
 	cp $(FLOW_BANK_ECO)/results/6_1_fill.sdc $(FLOW_BANK_ECO)/results/6_final.sdc
 	$(call flow_eco,sf_bank,$(FLOW_BANK_ECO)) do-6_report do-gds
 
-# A full setup pass of the tile takes hours, at about 20 s a move on r30's
-# routed tile. The tile's ECO repairs the worst endpoint only, at most 40
-# moves a phase, and took 14 minutes from loading to the incremental route.
-TILE_ECO_SETUP_ARGS ?= -max_iterations 40 -repair_tns 0 -skip_last_gasp
+# A full setup pass of the tile takes hours. The tile's ECO repairs the worst
+# endpoint only, at most 100 moves a phase: on r33's routed tile it went from
+# -114.1 to -20.0 ps by its own figures, and the whole ECO took 1 h 36 min at 4
+# threads, most of it in the incremental detailed route.
+TILE_ECO_SETUP_ARGS ?= -max_iterations 100 -repair_tns 0 -skip_last_gasp
 
 tile-eco: $(FLOW_TILE_RESULTS)/6_final.odb
 	rm -f $(FLOW_TILE_ECO)/results/6_1_fill.odb $(FLOW_TILE_ECO)/results/6_1_fill.sdc
