@@ -735,13 +735,13 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
    * - ``r33e``
      - sf_tile
      - ``make tile-eco`` on ``r33``'s routed database, 4 threads, 100 setup moves a phase
-     - -126.9 before, -20.0 after the repair (its own figure, flow extraction)
-     - -10.29 ns before (411 endpoints)
-     - -0.7 at FF before, +10.0 after the repair (107 hold buffers)
+     - -126.9 before; -56.9 in its sign-off run
+     - -10.29 ns before (411 endpoints, flow extraction); -1.71 ns in sign-off (103)
+     - -0.7 at FF before; sign-off: func passes, -6.4 at FF in ``banks_off`` (``scan_in[8]``)
      - incremental, 2,737 nets
-     - 30,519 after iteration 0; not ended by the landing
+     - 0 router violations after eight iterations (30,519 after the first); sign-off routing, DRC and LVS pass
      - 412.7 x 318.9
-     - 325 cells added, 926 resized
+     - 325 cells added, 926 resized; slew 107 pins at SS (637 before)
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),

@@ -111,5 +111,49 @@ each corner::
 
 ``repair_design`` inserted 217 buffers on 195 nets. The setup repair then ran from -114.1 ps to -20.0 ps (its
 own figure) with 955 cells resized, and the hold repair added 107 buffers for 98 endpoints below its 10 ps
-margin. The incremental detailed routing left 30,519 violations after its first iteration, far more than the
-2,737 nets it reroutes, and had not ended when the work was landed.
+margin. The incremental detailed routing rerouted far more than the 2,737 nets that it was given, but ended with
+no violation after eight iterations (30,519, 4,362, 2,669, 244, 7, 1, 1, 0), the first ECO of the tile routed to
+its end. The ECO took 1 h 36 min, and its final report and GDS 5 min more::
+
+    After, slow: setup worst slack -56.9 ps, TNS -1661.6 ps; hold worst slack 20.2 ps, TNS 0.0 ps
+    After, fast: setup worst slack 98.9 ps, TNS 0.0 ps; hold worst slack 7.6 ps, TNS 0.0 ps
+    After: 96 setup and 0 hold violating endpoints
+    After: 109 slew and 0 capacitance violations
+    Detailed route: 0 violations, every net routed
+
+The sign-off run on the ECO's database (``signoff run signoff/sf_tile.toml -j 14 -D
+results=build/flow/sf_tile/eco/results``, configuration of ``faed125``)::
+
+    OPEN  slack  setup/func/SS: -0.056886 ns, u_crossbar.g_port[3].u_port.release_slot[5] to
+                 u_crossbar.g_port[3].u_output.g_entry[0].entry_q[307]; 103 of 23601 endpoints miss, by 1.709 ns
+                 hold/banks_off/FF: -0.006353 ns, scan_in[8] to u_apb_regs.clear_pending/SI
+    OPEN  electrical  slew/func/SS: 107 pins over; worst u_bank_port1.req_hdr[83]/D 0.4628 ns (at most 0.32)
+
+Routing, DRC, LVS, crossings, the bench, the final netlist's gate simulation, clocks (21 of 21) and
+constrained (26 of 26, with ``9c69c57``'s ``func.sdc``) pass, and hold passes in ``func`` and ``shift``. Size,
+equivalence and the synthesized netlist's gate simulation could not run, because the ECO's folder holds no
+``1_2_yosys.v``. ``levels`` failed (no run of the bank's own had judged the GDS as the check reads it), so the
+bank's power was not counted: the run's 52.6 mW and its VDD_SF drop of 0.0004% are not figures of the tile.
+The scan shift simulation of the ECO's netlist passes (SCAN PASS, 9 chains), and so do the clamp trace and the
+UPF check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS
+     - ``r33``
+     - ``r33e``
+   * - setup
+     - -126.9 ps, 421 endpoints, -10.36 ns
+     - -56.9 ps, 103 endpoints, -1.71 ns
+   * - hold (worst mode)
+     - -6.4 ps (``banks_off``), -0.7 ps in ``func``
+     - -6.4 ps (``banks_off``), ``func`` passes
+   * - slew over 0.32 ns
+     - 637 pins, worst 0.715 ns
+     - 107 pins, worst 0.463 ns
+
+What remains is the same release paths, 57 ps short, and the bank request registers' slew, which a second ECO
+round or more setup moves may take up. The ECO is not yet part of ``make signoff``: with
+``TILE_ROUTED=tile-eco-take`` the ECO's database replaces the flow's in ``results/`` before the views and
+sign-off, and ``levels``, size and equivalence then read it in place. That path has not been run.

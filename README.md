@@ -38,7 +38,8 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | mean `clk_core` arrival 515.3 ps after the tree step; bank registers through the tile 517.3 to 558.3 ps on the routed tile (clock-skew check) | `r33` |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
-| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -126.9 ps setup at SS (421 endpoints, the ports' release paths into their output stages), hold -6.4 ps at FF (`scan_in[8]` in `banks_off`), and the ECO on it (`r33e`) not routed to its end by the landing | `r33` sign-off run |
+| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -126.9 ps setup at SS (421 endpoints, the ports' release paths into their output stages), hold -6.4 ps at FF (`scan_in[8]` in `banks_off`) | `r33` sign-off run |
+| clk_core at the tile, after the timing ECO | 1.125 GHz at SS | -56.9 ps setup at SS (103 endpoints), hold -6.4 ps at FF (`scan_in[8]` in `banks_off`), 107 slew pins | `r33e` sign-off run (`make tile-eco` on `r33`) |
 | tile global routing | no overflow | 0 in `r33` (12.4 min) and `r31`; 19 after ten iterations with the SRAMs abutting (`r26g`), 988 with the block centred (`r22`) | `r33`, `r31` (`make signoff`) |
 | tile detailed routing | no violations | 0 after eight iterations (50,909, 16,702, 14,632, 1,077, 116, 8, 3, 0), 45 min; sign-off routing, DRC and LVS pass | `r33` (`make signoff`) |
 | static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.65%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views) | `r33` sign-off run |
@@ -65,9 +66,13 @@ path from `scan_in[8]`, which commit 9c69c57 fixes in the SDC. Slack and electri
   against `scan_clk` alone (its SDC now refers the pin to `pclk` too), and -0.7 ps on one ingress scan input;
 * 637 pins over the slew limit at SS, worst 0.715 ns on a placement repair buffer's long wire.
 
-The timing ECO (`make tile-eco`, outside `make signoff` and CI) ran on `r33`'s routed database with commit
-859d34e's script (`r33e`). Its repair took the flow extraction's -126.9 ps to -20.0 ps by its own figures and hold
-to +10.0 ps; its detailed routing had not ended when the work was landed.
+The timing ECO (`make tile-eco`, outside `make signoff` and CI) ran on `r33`'s routed database with the script of
+commit 859d34e and 100 setup moves a phase (`r33e`) and routed to its end with no violation. Its sign-off run
+reads setup -56.9 ps at SS over 103 endpoints (the same release paths), hold passing but for `scan_in[8]` in
+`banks_off`, and 107 pins over the slew limit (worst 0.463 ns). Routing, DRC, LVS, crossings, clocks and the
+bench pass on it. Size, equivalence and the synthesized netlist's gate simulation could not run from the ECO's
+folder, and `levels` did not find the bank's run, so that run left out the bank's power. The ECO is not yet part
+of `make signoff` (`TILE_ROUTED=tile-eco-take` makes it so, untried).
 
 On `r33`'s final databases the own checks pass scan shift, both four-state reset simulations, the power cycle,
 the hand-off check (both levels' views at SS, TT and FF) and the hand-off IR drop (VDD 2.12%, VDD_SF 2.40%,
