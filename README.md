@@ -147,7 +147,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 |---|---|
 | `make ci` | the CI checks above |
 | `make bank-place`, `make bank-abstract` | the bank to detailed placement, and its placed LEF and Liberty views |
-| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`): slew and capacitance repair, then setup (the tile's on its worst endpoint, 40 moves a phase by default, `TILE_ECO_SETUP_ARGS`) and hold; the routed guides serve as every net's global route, and the touched nets are rerouted with those whose kept wire ends on a pin at a routing-grid line. Neither is part of `make signoff`; `make signoff TILE_ROUTED=tile-eco-take` signs off the tile's ECO instead of its flow database |
+| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`): slew and capacitance repair, then setup (the tile's on its worst endpoint, 100 moves a phase by default, `TILE_ECO_SETUP_ARGS`) and hold; the routed guides serve as every net's global route, and the touched nets are rerouted with those whose kept wire ends on a pin at a routing-grid line. Neither is part of `make signoff`; `make signoff TILE_ROUTED=tile-eco-take` signs off the tile's ECO instead of its flow database (not yet run) |
 | `make bank-final`, `make bank-views` | the bank to GDS, and its views from the routed database, one corner a session |
 | `make tile-place` | the tile to global placement on the placed bank's views |
 | `make tile-placed` | the tile to detailed placement on the placed bank's views, beside the bank's tree and routing |
