@@ -61,7 +61,7 @@ failed `clocks` only on a pending row under which nothing failed any more, now r
 path from `scan_in[8]`, which commit 9c69c57 fixes in the SDC. Slack and electrical stay open:
 
 * setup -126.9 ps at SS over 421 endpoints, the ports' release registers and buffer read returns into their
-  output stages, which routing costs about 100 ps against the tree step's estimate;
+  output stages, paths that lose their margin in routing, as in `r31`;
 * hold -6.4 ps at FF in `banks_off` on `scan_in[8]` into the `pclk` chain's first flop, which the flow timed
   against `scan_clk` alone (its SDC now refers the pin to `pclk` too), and -0.7 ps on one ingress scan input;
 * 637 pins over the slew limit at SS, worst 0.715 ns on a placement repair buffer's long wire.
@@ -86,7 +86,9 @@ port answers every transfer with `PSLVERR` while it is in reset, and `BIST_DONE`
 starts. The testbench checks each fault, and the unit testbench of `sf_apb_regs` (`make apb-regs-test`, in CI)
 reads the snapshot against skewed inputs. Each check fails on the RTL of commit 5d32560 (`tb/README.rst`). The
 testbench also found an older miss that stays open: at an unpark with `BIST_EN` set the line buffer SRAMs are
-not tested again (`line_buffer_bist_unpark` in `signoff/pending`).
+not tested again (`line_buffer_bist_unpark` in `signoff/pending`). Reads of `STATUS`, `BIST_FAIL` and
+`PERR_COUNT` after `presetn` wait for a snapshot from `clk_core`, so they do not complete while `clk_core` is
+stopped.
 
 The integration notes are in `doc/integration.rst`.
 
@@ -97,13 +99,11 @@ The integration notes are in `doc/integration.rst`.
 * The UPF check and the clamp trace look for the sources of a bank's enable at most six gates back, buffers and
   inverters aside. The UPF check's own quick synthesis, used only where the flow has not synthesized the tile,
   keeps the hierarchy and reports 472 faults on this machine's OpenROAD; `make ci` runs it on the flow's netlist.
-* The power-cycle simulation reports its faults at power-on, not at the park that caused them.
+* The planted faults of the power-cycle simulation already show at power-on, not first at the park.
 * No check ties the scan chain ends to their pins.
 * The hand-off check times the views at the constraints' 5 fF load alone.
 * The testbench sees the clamp enables only through the bank outputs, so a fault in which one bank's two enable
   copies differ passes it.
-* Reads of `STATUS`, `BIST_FAIL` and `PERR_COUNT` after `presetn` wait for a snapshot from `clk_core`, so they
-  do not complete while `clk_core` is stopped.
 
 ## Layout of the repository
 
