@@ -1856,11 +1856,11 @@ module sf_tile_tb;
     drain(20000, where);
   endtask
 
-  // An unpark with BIST_EN set runs BIST again, here with a bank SRAM bit stuck at 0 (+unpark_sram=line_buffer
-  // puts it in a line buffer SRAM), while the regulator takes 400 cycles to raise the rail. STATUS is read back
-  // to back from STATUS_LAG_CYCLES after sb_park_ack falls. BIST_DONE must read 0 from POWER_UP until this
-  // bring-up's BIST has finished, and then give its result.
-  task automatic bist_unpark(string where);
+  // An unpark with BIST_EN set runs BIST again, here with a bit stuck at 0 in a bank SRAM (unpark_sram "bank")
+  // or in a line buffer SRAM ("line_buffer"), while the regulator takes 400 cycles to raise the rail. STATUS is
+  // read back to back from STATUS_LAG_CYCLES after sb_park_ack falls. BIST_DONE must read 0 from POWER_UP until
+  // this bring-up's BIST has finished, and then give its result.
+  task automatic bist_unpark(string where, string unpark_sram);
     logic [31:0] status;
     logic [19:0] expected_fail;
     bit slave_error;
@@ -1868,11 +1868,7 @@ module sf_tile_tb;
     int reads;
     int rises;
     int first_set;
-    string unpark_sram;
     park_to_completion(40000, {where, ": park"});
-    if (!$value$plusargs("unpark_sram=%s", unpark_sram)) begin
-      unpark_sram = "bank";
-    end
     if (unpark_sram == "line_buffer") begin
       int memory;
       memory = random_range(0, 3);
@@ -1938,7 +1934,8 @@ module sf_tile_tb;
     apb_write(REG_CTRL, 32'h1);
     bist_bring_up(20'h0, "clean BIST");
     bring_up_cycles = rx_ready_rise_cycle - core_reset_release_cycle;
-    bist_unpark("BIST at an unpark");
+    bist_unpark("BIST at an unpark, bank SRAM", "bank");
+    bist_unpark("BIST at a second unpark, line buffer SRAM", "line_buffer");
 
     // The init walk after BIST clears what BIST left. A 1 stuck in the last word of a tag SRAM through BIST
     // stays stored once the fault is removed, here BIST_WALK_MARGIN cycles before the end of the bring-up,
