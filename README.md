@@ -84,9 +84,9 @@ The RTL changed after its freeze (commit 909f969) for four faults of the APB reg
 (commits d37da8f and a4c62b3). `STATUS`, `BIST_FAIL` and `PERR_COUNT` cross to `pclk` as one snapshot, the APB
 port answers every transfer with `PSLVERR` while it is in reset, and `BIST_DONE` falls when an unpark with BIST
 starts. The testbench checks each fault, and the unit testbench of `sf_apb_regs` (`make apb-regs-test`, in CI)
-reads the snapshot against skewed inputs. Each check fails on the RTL of commit 5d32560 (`tb/README.rst`). The
-testbench also found an older miss that stays open: at an unpark with `BIST_EN` set the line buffer SRAMs are
-not tested again (`line_buffer_bist_unpark` in `signoff/pending`). Reads of `STATUS`, `BIST_FAIL` and
+reads the snapshot against skewed inputs. Each check fails on the RTL of commit 5d32560 (`tb/README.rst`).
+Every bring-up with `BIST_EN` set tests all 20 SRAMs, the line buffer's four included, and the `bist` run
+checks it at two unparks. Reads of `STATUS`, `BIST_FAIL` and
 `PERR_COUNT` after `presetn` wait for a snapshot from `clk_core`, so they do not complete while `clk_core` is
 stopped.
 
