@@ -5,13 +5,17 @@
 # less than half a bank's side, and the tile's placement run of commit 909f969
 # stopped there (DPL-0036, one buffer over a bank). Each such cell goes first to
 # the nearest point outside the obstacle, and the legalizer takes it from there.
-# Sourced in the stages that legalize: every later detailed_placement of that
-# stage calls it first.
+# A cell outside the core goes first to the nearest point inside it: the tile's
+# tree step of run r34 put a leaf buffer of clk_core and its dummy load above
+# the top row, over the gap between two banks, and the legalizer found no site
+# within its reach (DPL-0036). Sourced in the stages that legalize: every later
+# detailed_placement of that stage calls it first.
 
 proc flow_cells_off_blocks { } {
   set block [ord::get_db_block]
   set margin [expr {[$block getDbUnitsPerMicron]}]
   set die [$block getDieArea]
+  set core [$block getCoreArea]
   set boxes {}
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] isBlock] } {
@@ -33,6 +37,14 @@ proc flow_cells_off_blocks { } {
     set cell [$inst getBBox]
     set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
     set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    set inside_x [expr {min(max($x, [$core xMin] + [$cell getDX] / 2), [$core xMax] - [$cell getDX] / 2)}]
+    set inside_y [expr {min(max($y, [$core yMin] + [$cell getDY] / 2), [$core yMax] - [$cell getDY] / 2)}]
+    if { $inside_x != $x || $inside_y != $y } {
+      set x $inside_x
+      set y $inside_y
+      $inst setLocation [expr {$x - [$cell getDX] / 2}] [expr {$y - [$cell getDY] / 2}]
+      incr moved
+    }
     foreach box $boxes {
       lassign $box x0 y0 x1 y1
       if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
@@ -66,7 +78,7 @@ proc flow_cells_off_blocks { } {
       break
     }
   }
-  utl::report "Moved $moved cells off hardened blocks, SRAMs and blockages before legalization."
+  utl::report "Moved $moved cells into the core and off hardened blocks, SRAMs and blockages before legalization."
 }
 
 if { [info commands flow_detailed_placement_stock] eq "" } {
