@@ -28,9 +28,9 @@ bank-eco: $(FLOW_BANK_RESULTS)/6_final.odb
 # A full setup pass of the tile takes hours. The tile's ECO repairs the worst
 # endpoint only, a fixed number of moves. On r33's routed tile 100 moves went
 # from -114.1 to -24.1 ps by the repair's own figures, still gaining about
-# 0.25 ps a move at the end, and the routed result read -56.9 ps; the ECO took
+# 0.25 ps a move at the end, and the routed result read -56.9 ps (r33e); the ECO took
 # 1 h 36 min at 4 threads, 80 min of it in the incremental detailed route.
-TILE_ECO_SETUP_ARGS ?= -max_iterations 200 -repair_tns 0 -skip_last_gasp
+TILE_ECO_SETUP_ARGS ?= -max_iterations 100 -repair_tns 0 -skip_last_gasp
 
 # The ECO runs alone after the tile's detailed route, at the route's threads.
 TILE_ECO_CORES ?= $(TILE_ROUTE_CORES)
@@ -54,7 +54,7 @@ tile-eco: $(FLOW_TILE_RESULTS)/6_final.odb
 	mv $(FLOW_TILE_ECO)/results/eco.stamp.new $(FLOW_TILE_ECO)/results/eco.stamp
 
 # The ECO's database taken as the tile's final one, for the views, the hand-off
-# and sign-off (the default of TILE_ROUTED). The flow's own final files are kept
+# and sign-off ('make signoff TILE_ROUTED=tile-eco-take'). The flow's own final files are kept
 # beside it as 6_final_flow.*. The ECO runs again unless its stamp matches the
 # flow's final database; a database already taken is left as it is.
 TILE_FINAL_FILES = odb gds v spef sdc def

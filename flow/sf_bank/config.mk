@@ -29,6 +29,3 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-# Each chain ends at the flop nearest its scan output: run r34's chain 0 ended
-# on a queue register far from scan_out[0] and missed that port's budget by 59 ps.
-export SCAN_END_NEAR_OUTPUT = 1

@@ -16,9 +16,6 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAMs: their M4 supply pins meet the M5 straps. The halo keeps the core
-# grid's rail vias 1 um from each SRAM. With 2 um, the 8 um channels between
-# the SRAMs kept one M2 to M5 via column a net, and a clock buffer at a
-# channel's end read 0.419% of VSS drop against the bank's 0.4% (run r34).
-define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo {1 1 1 1} -voltage_domains CORE
+# SRAMs: their M4 supply pins meet the M5 straps
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}

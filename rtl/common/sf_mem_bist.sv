@@ -1,9 +1,7 @@
 // March C- memory BIST for a group of single-port SRAMs tested in parallel. While it runs it takes over the SRAM
 // ports through a mux and applies the elements (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and
 // (r0) with solid data, one operation a cycle. Read data is checked READ_LATENCY edges after the read edge, from the
-// owner's read register, and each SRAM has a sticky fail bit. Each rising edge of start (start high in the first
-// cycle after rst_n counts as one) begins a new test and clears done and the fail bits; done and the fail bits then
-// hold the result until the next rising edge of start or rst_n.
+// owner's read register, and each SRAM has a sticky fail bit. Done stays high until rst_n.
 module sf_mem_bist #(
   parameter int DEPTH = 256,
   parameter int WIDTH = 128,
@@ -35,8 +33,6 @@ module sf_mem_bist #(
 
   localparam logic [ADDR_BITS-1:0] TOP = ADDR_BITS'(DEPTH - 1);
 
-  logic start_q;
-  logic start_edge;
   logic running;
   logic draining;
   logic [2:0] element;
@@ -64,28 +60,11 @@ module sf_mem_bist #(
   assign descending = element == 3'd3 || element == 3'd4;
   assign address_done = !pair_element || second;
   assign last_address = descending ? address == '0 : address == TOP;
-  assign start_edge = start && !start_q;
-
-  // start edge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_q <= 1'b0;
-    end else begin
-      start_q <= start;
-    end
-  end
 
   // sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-      draining <= 1'b0;
-      done <= 1'b0;
-      element <= '0;
-      address <= '0;
-      second <= 1'b0;
-    end else if (start_edge) begin
-      running <= 1'b1;
       draining <= 1'b0;
       done <= 1'b0;
       element <= '0;
@@ -106,19 +85,22 @@ module sf_mem_bist #(
           address <= element == 3'd2 || element == 3'd3 ? TOP : '0;
         end
       end
-    end else if (draining && check_pipe == '0) begin
-      draining <= 1'b0;
-      done <= 1'b1;
+    end else if (draining) begin
+      if (check_pipe == '0) begin
+        draining <= 1'b0;
+        done <= 1'b1;
+      end
+    end else if (start && !done) begin
+      running <= 1'b1;
+      element <= '0;
+      address <= '0;
+      second <= 1'b0;
     end
   end
 
   // read check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_pipe <= '0;
-      expect_pipe <= '0;
-      fail <= '0;
-    end else if (start_edge) begin
       check_pipe <= '0;
       expect_pipe <= '0;
       fail <= '0;

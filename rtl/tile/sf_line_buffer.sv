@@ -109,6 +109,22 @@ module sf_line_buffer
   logic [SRAMS-1:0][BEAT_BITS-1:0]  sram_wdata;
   logic [SRAMS-1:0][BEAT_BITS-1:0]  sram_rdata;
 
+  // The engine holds done and its fail bits until its reset, and rst_n here is the core reset alone, so
+  // each rising edge of bist_start resets the engine for one cycle. It then starts in the next cycle, and
+  // every bring-up with BIST tests the four SRAMs again. A bank's engines are reset with their bank.
+  logic bist_start_q;
+  logic bist_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_start_q <= 1'b0;
+    end else begin
+      bist_start_q <= bist_start;
+    end
+  end
+
+  assign bist_rst_n = rst_n && !(bist_start && !bist_start_q);
+
   sf_mem_bist #(
     .DEPTH        (LINES / 2),
     .WIDTH        (BEAT_BITS),
@@ -116,7 +132,7 @@ module sf_line_buffer
     .READ_LATENCY (1)
   ) u_bist (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (bist_rst_n),
     .start      (bist_start),
     .func_ce    (access_ce),
     .func_we    (access_we),
