@@ -10,11 +10,11 @@ include scripts/checks/checks.mk
 include scripts/scan/scan.mk
 
 .PHONY: ci scan-ci checks-ci lock bench early early-bank early-tile floorplan-check floorplan-check-tile model upf-check handoff flat-timing flat-timing-test signoff signoff-bank signoff-tile
-.PHONY: handoff-check handoff-check-views handoff-check-test integration-tables apb-regs-test
+.PHONY: handoff-check handoff-check-views handoff-check-test integration-tables apb-regs-test eco-take-test
 
 # CI: lock, design, bench, mutants and coverage at both levels, the bank through placement, early checks,
 # and the own checks that run on the placed bank or the synthesized tile, each with its planted fault
-CI_STEPS = lock bench apb-regs-test bank-place early floorplan-check upf-check scan-ci checks-ci
+CI_STEPS = lock bench apb-regs-test eco-take-test bank-place early floorplan-check upf-check scan-ci checks-ci
 
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
@@ -55,6 +55,19 @@ apb-regs-test:
 	grep -q "^BENCH FAIL" $(APB_REGS_TEST)/bitwise.log
 	grep -q "^NOTE phase 1 .* reads, [1-9][0-9]* with a state not held" $(APB_REGS_TEST)/bitwise.log
 	grep -q "^NOTE errors of kind reset response: [1-9]" $(APB_REGS_TEST)/bitwise.log
+
+# tile-eco-take with a stand-in for the flow: the ECO runs again when the flow's final database, the
+# ECO's scripts or its arguments change in content, not when a file is only newer. The planted fault is
+# flow/eco.mk as it was with file dates alone, which must miss.
+ECO_TAKE_TEST = build/eco_take_test
+
+eco-take-test:
+	tests/cases/eco_take/run.sh flow/eco.mk $(ECO_TAKE_TEST)/eco
+	tests/cases/eco_take/run.sh tests/cases/eco_take/eco_by_dates.mk $(ECO_TAKE_TEST)/dates \
+	  > $(ECO_TAKE_TEST)/dates.log 2>&1; test $$? -eq 1
+	cat $(ECO_TAKE_TEST)/dates.log
+	grep -q "^MISS flow rebuilt with the same content, newer: ECO run 1" $(ECO_TAKE_TEST)/dates.log
+	grep -q "^eco-take-test: FAIL" $(ECO_TAKE_TEST)/dates.log
 
 early: early-bank early-tile
 

@@ -138,7 +138,8 @@ that ORs writes into the word.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the lock comparison, design, bench, mutants
-and coverage at both levels, the unit testbench of the APB registers with its planted fault, the bank through
+and coverage at both levels, the unit testbench of the APB registers with its planted fault, the test of the
+ECO's take with its planted fault, the bank through
 placement, the early checks of both levels, the floorplan check
 of the bank with its planted faults, the UPF check, the bank's scan shift simulation and chain faults, and
 the RTL reset simulation and clamp trace with their planted faults. It prints a closing tally.
@@ -147,7 +148,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 |---|---|
 | `make ci` | the CI checks above |
 | `make bank-place`, `make bank-abstract` | the bank to detailed placement, and its placed LEF and Liberty views |
-| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`): slew and capacitance repair, then setup (the tile's on its worst endpoint, 100 moves a phase by default, `TILE_ECO_SETUP_ARGS`) and hold; the routed guides serve as every net's global route, and the touched nets are rerouted with those whose kept wire ends on a pin at a routing-grid line. Neither is part of `make signoff`; `make signoff TILE_ROUTED=tile-eco-take` signs off the tile's ECO instead of its flow database (not yet run) |
+| `make bank-eco`, `make tile-eco` | a timing repair on a level's routed database, routed and filled again, with the final report and GDS in `build/flow/LEVEL/eco/` (sign-off reads it with `-D results=...`): slew and capacitance repair, then setup (the tile's on its worst endpoint, 100 moves a phase by default, `TILE_ECO_SETUP_ARGS`) and hold; the routed guides serve as every net's global route, and the touched nets are rerouted with those whose kept wire ends on a pin at a routing-grid line. Neither is part of `make signoff`; `make signoff TILE_ROUTED=tile-eco-take` signs off the tile's ECO instead of its flow database (not yet run in a `make signoff`). `tile-eco-take` runs the ECO again only when a stamp of its inputs (the flow's final database, `flow/common/eco.tcl`, `flow/eco.mk` and the setup arguments) differs from the one that the ECO wrote, and the ECO takes the route's threads (`TILE_ECO_CORES`) |
 | `make bank-final`, `make bank-views` | the bank to GDS, and its views from the routed database, one corner a session |
 | `make tile-place` | the tile to global placement on the placed bank's views |
 | `make tile-placed` | the tile to detailed placement on the placed bank's views, beside the bank's tree and routing |
@@ -159,6 +160,7 @@ the RTL reset simulation and clamp trace with their planted faults. It prints a 
 | `make model` | both Murphi models and their seeded faults |
 | `make upf-check` | reads the UPF in OpenROAD and checks it against the synthesized netlist |
 | `make apb-regs-test` | the unit testbench of `sf_apb_regs` at two seeds, and on the planted bit-by-bit crossing of `tests/cases/apb_regs_bitwise.sv`, which must fail |
+| `make eco-take-test` | `tile-eco-take` with a stand-in for the flow in six cases (first take, taken again, other content, same content but newer, other arguments, a failing ECO), and on `tests/cases/eco_take/eco_by_dates.mk`, a take by file dates, which must miss |
 | `make upf-final` | reads each level's UPF against its final netlist and checks every clamp that the tile's UPF names |
 | `make handoff-check` | reads each level's LEF and Liberty from `build/handoff` in a fresh session and compares pins and port timing with the routed database at each corner |
 | `make ir-handoff` | the static IR drop of both levels added, on each rail at 1.25 times the peak workload's power, from the routed databases and both sign-off power runs (after them, in `make signoff`) |
