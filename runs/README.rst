@@ -742,6 +742,40 @@ placer's parasitic estimate, so they are estimates until routing. Cells exclude 
      - 0 router violations after eight iterations (30,519 after the first); sign-off routing, DRC and LVS pass
      - 412.7 x 318.9
      - 325 cells added, 926 resized; slew 107 pins at SS (637 before)
+   * - ``r34``
+     - both
+     - ``make signoff`` of ``ddcf60a`` (the BIST mend inside ``sf_mem_bist``), stopped at the tile's tree step
+     - bank -59.4 (``scan_out[0]``'s budget, chain 0 ending far from its port)
+     - bank -0.06 ns (1 endpoint)
+     - bank passes
+     - not reached
+     - bank SIGNOFF FAIL (slack, VSS drop 0.419% against 0.4%); tile DPL-0036 on a leaf buffer above the top row
+     - 412.7 x 318.9
+     - the bank implemented again with the shared BIST engine changed
+   * - ``r35``
+     - both
+     - ``make signoff`` of ``35adec8`` (bank chain ends near their outputs, SRAM grid halo 1 um, cells into the
+       core before legalizing), stopped at the tile's tree step
+     - bank passes
+     - bank 0
+     - bank passes
+     - not reached
+     - bank SIGNOFF FAIL (VSS drop 0.439%, slew on 15 pins); the tile's tree step legalized
+     - 412.7 x 318.9
+     - the mend moved into the line buffer after this run
+   * - ``r36``
+     - both
+     - ``make signoff`` from a clean clone of ``52b1828`` (the line buffer resets its BIST engine at each start)
+     - bank +18.8; tile +43.6 placed (the repair's own figure, ideal clocks), -21.8 after the tree step
+       (estimate); -74.9 in the sign-off run
+     - tile -0.32 ns after the tree step (40 endpoints), -8.98 ns in the sign-off run (430)
+     - bank +7.4; tile +11.5 at SS and +10.0 at FF after the tree step; -8.7 at SS and -5.9 at FF in the sign-off
+       run (one scan input), -6.3 at FF in ``shift``
+     - tile 0 (13.5 min)
+     - bank SIGNOFF PASS (own checks 2 of 2); tile 0 router violations after iteration 9 (1 h 8 min), SIGNOFF OPEN
+       with 27 passed, slack and electrical open
+     - 412.7 x 318.9
+     - slew 821 pins at SS; port skew 42.0 ps; mean ``clk_core`` arrival 483.8 ps after the tree step
 
 Records of the runs that decided something are in this folder, one file each: the bank placement and the queue
 depth (``r1``, ``r3``), the tile placement (``r2``, ``r4``) the store places (``r5``, bench runs only),
@@ -769,4 +803,6 @@ first detailed routing of the committed floorplan to end and its sign-off run (`
 ``r30_tile_pins_and_route.rst``), and the clamps at the bank pins with an enable pair for each bank, the tree's
 leaf split and the timing ECO on a routed tile (``r31``, ``r30t``, ``r30e``, ``r31s``, in
 ``r31_tile_clamps_at_pins.rst``), and the APB status, BIST and reset mends through ``make signoff`` with the
-timing ECO on its routed tile (``r32``, ``r33``, ``r33e``, in ``r33_status_snapshot_rerun.rst``).
+timing ECO on its routed tile (``r32``, ``r33``, ``r33e``, in ``r33_status_snapshot_rerun.rst``), and the line
+buffer's BIST at every bring-up through ``make signoff`` with the two runs that stopped on the way (``r34``,
+``r35``, ``r36``, in ``r36_line_buffer_bist.rst``).

@@ -28,22 +28,22 @@ the output stages of mesh ports 2 and 3 at the end of the hub arm on the right.
 | bank utilization | 52% | 54.5% (routed, fill aside) | `r19a`, and `r14_make_signoff` |
 | bank outline | rectangle, 1:1 to 2:1, at most 17,100 um² | 125.55 x 135.54 um, 17,017 um² | `r8_bank_routed` |
 | tile outline | at most 145,000 um² of bounding box | 412.67 x 318.87 um, 131,587 um² | `r22` (floorplan of commit 580a918) |
-| bank setup and hold slack, routed, SS and FF | at least 0 | +1.8 ps, +6.8 ps | `r33` (`make signoff`, commit a4c62b3), as in `r31`, `r30`, `r28` and `r26` |
+| bank setup and hold slack, routed, SS and FF | at least 0 | +18.8 ps, +7.4 ps (`r33`: +1.8 ps, +6.8 ps) | `r36` (`make signoff`, commit 52b1828) |
 | bank static IR drop on VDD_SF (its own share) | at most 0.4% | 0.29%, estimate | `r14_make_signoff` |
-| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r33` (`make signoff`), as in `r31`, `r30`, `r28` and `r26` |
+| bank sign-off checks | SIGNOFF PASS in one run | SIGNOFF PASS, own checks 2 of 2 | `r36` (`make signoff`), as in `r33`, `r31`, `r30`, `r28` and `r26` |
 | bank DRC and router violations | none | 0 and 0 | `r8_bank_routed` |
-| tile setup slack after placement, SS | no worse than -44 ps | +42.4 ps with ideal clocks after the placed repair's 60 ps margin (the repair's own figure, estimate) | `r33` (`make signoff`), the committed floorplan |
-| tile setup slack after the tree step, SS | at least 0 | -42.2 ps, 77 endpoints, -0.95 ns, worst on a buffer SRAM's address (estimate) | `r33` |
+| tile setup slack after placement, SS | no worse than -44 ps | +43.6 ps with ideal clocks after the placed repair's 60 ps margin (the repair's own figure, estimate) | `r36` (`make signoff`), the committed floorplan |
+| tile setup slack after the tree step, SS | at least 0 | -21.8 ps, 40 endpoints, -0.32 ns, worst on a line buffer SRAM input (the repair's own figure, estimate) | `r36` |
 | tile setup slack at global route, SS | at least 0 | not read in `r33`; -19.6 ps, 27 endpoints, -0.10 ns in `r31` (probe, estimate) | `r31`'s global-route database |
-| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | mean `clk_core` arrival 515.3 ps after the tree step; bank registers through the tile 517.3 to 558.3 ps on the routed tile (clock-skew check) | `r33` |
+| tile clock insertion at SS, bank registers | about 510 ps (the specification, Clock distribution) | mean `clk_core` arrival 483.8 ps after the tree step, 489.9 ps in the sign-off run | `r36` |
 | SLVT share | at most 32% | bank 0%, tile 9.8%, tile with banks 4.2% | own check on `r19a`'s final databases |
 | scan chains | every flop but synchronizers | bank 2 x 2,301, tile 8 x 3,668 or 3,669 and 1 x 24, banks' flops included | scan shift simulation, SCAN PASS (9 chains) on `r19a`'s final netlists |
-| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -126.9 ps setup at SS (421 endpoints, the ports' release paths into their output stages), hold -6.4 ps at FF (`scan_in[8]` in `banks_off`) | `r33` sign-off run |
+| clk_core at the tile, routed | 1.125 GHz at SS, 0.63 V, 100 C | -74.9 ps setup at SS (430 endpoints, the ports' release paths into their output stages), hold -8.7 ps at SS and -5.9 ps at FF on one scan input, -6.3 ps at FF in `shift` | `r36` sign-off run |
 | clk_core at the tile, after the timing ECO | 1.125 GHz at SS | -56.9 ps setup at SS (103 endpoints), hold -6.4 ps at FF (`scan_in[8]` in `banks_off`), 107 slew pins | `r33e` sign-off run (`make tile-eco` on `r33`) |
-| tile global routing | no overflow | 0 in `r33` (12.4 min) and `r31`; 19 after ten iterations with the SRAMs abutting (`r26g`), 988 with the block centred (`r22`) | `r33`, `r31` (`make signoff`) |
-| tile detailed routing | no violations | 0 after eight iterations (50,909, 16,702, 14,632, 1,077, 116, 8, 3, 0), 45 min; sign-off routing, DRC and LVS pass | `r33` (`make signoff`) |
-| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.65%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views) | `r33` sign-off run |
-| port register skew at the tile | at most 44.4 ps | 23.1 ps at SS, 16.9 ps at TT, 14.8 ps at FF; clock-pin slew at TT 52.1 ps against 60 ps | `r33` sign-off run |
+| tile global routing | no overflow | 0 in `r36` (13.5 min), `r33` and `r31`; 19 after ten iterations with the SRAMs abutting (`r26g`), 988 with the block centred (`r22`) | `r36`, `r33`, `r31` (`make signoff`) |
+| tile detailed routing | no violations | 0 after nine iterations (48,912, 15,308, 13,984, 965, 79, 15, 11, 11, 0), 1 h 8 min at 14 threads, 28.6 GB; sign-off routing, DRC and LVS pass | `r36` (`make signoff`) |
+| static IR drop on VDD and VDD_SF at the tile | at most 2.0% | VDD 1.72%, VDD_SF 1.66%, VSS 1.44% on the routed tile (estimates: typical SRAM views) | `r36` sign-off run |
+| port register skew at the tile | at most 44.4 ps | 42.0 ps (`r33`: 23.1 ps); clock-pin slew at TT 48.0 ps against 60 ps | `r36` sign-off run |
 
 Power and IR figures rest on the SRAMs' typical-only Liberty views and the specification's power per SRAM,
 and placed slack on estimated wires, so they are estimates.
@@ -51,44 +51,42 @@ and placed slack on estimated wires, so they are estimates.
 ## Status
 
 **The design is not signed off.** The bank is signed off (`sf_bank: SIGNOFF PASS; own checks 2 of 2 passed` in
-`r33`, a `make signoff` from a clean clone of commit a4c62b3 next to the project, with the same figures as in
-`r31`, `r30` and `r28`).
+`r36`, a `make signoff` from a clean clone of commit 52b1828 next to the project; setup +18.8 ps, hold +7.4 ps).
 
-The tile went to GDS in `r33` with the same RTL (`runs/r33_status_snapshot_rerun.rst`). Its sign-off run passed
-25 items, among them routing, DRC, LVS, IR drop (VDD 1.65%, VDD_SF 1.66%, VSS 1.44%), crossings, equivalence,
-the bench, gate simulation and every clock item (port skew 23.1 ps at SS, clock-pin slew 52.1 ps at TT). It
-failed `clocks` only on a pending row under which nothing failed any more, now removed, and `constrained` on one
-path from `scan_in[8]`, which commit 9c69c57 fixes in the SDC. Slack and electrical stay open:
+The tile went to GDS in `r36` with the line buffer's BIST mend (`runs/r36_line_buffer_bist.rst`). Its sign-off
+run reads `SIGNOFF OPEN`: 27 items pass, among them routing, DRC, LVS, IR drop (VDD 1.72%, VDD_SF 1.66%,
+VSS 1.44%), crossings, equivalence, the bench, gate simulation, constraints and every clock item (port skew
+42.0 ps against 44.4 ps, clock-pin slew 48.0 ps at TT), and only the two pending items fail:
 
-* setup -126.9 ps at SS over 421 endpoints, the ports' release registers and buffer read returns into their
-  output stages, paths that lose their margin in routing, as in `r31`;
-* hold -6.4 ps at FF in `banks_off` on `scan_in[8]` into the `pclk` chain's first flop, which the flow timed
-  against `scan_clk` alone (its SDC now refers the pin to `pclk` too), and -0.7 ps on one ingress scan input;
-* 637 pins over the slew limit at SS, worst 0.715 ns on a placement repair buffer's long wire.
+* setup -74.9 ps at SS over 430 endpoints, the ports' release registers into their output stage entries. On
+  these paths the data part grows by about 130 ps from the tree step's placement estimate to the routed wires,
+  and the launch and capture clocks share only the root, so the 5% OCV on both costs about 45 ps more;
+* hold -8.7 ps at SS and -5.9 ps at FF on one scan input path, and -6.3 ps at FF in `shift` over 7 endpoints;
+* 821 pins over the slew limit at SS, worst 0.549 ns on an output stage clock gate's test enable.
 
-The timing ECO (`make tile-eco`, outside `make signoff` and CI) ran on `r33`'s routed database with the script of
-commit 859d34e and 100 setup moves a phase (`r33e`) and routed to its end with no violation. Its sign-off run
-reads setup -56.9 ps at SS over 103 endpoints (the same release paths), hold passing but for `scan_in[8]` in
-`banks_off`, and 107 pins over the slew limit (worst 0.463 ns). Routing, DRC, LVS, crossings, clocks and the
-bench pass on it. Size, equivalence and the synthesized netlist's gate simulation could not run from the ECO's
-folder, and `levels` did not find the bank's run, so that run left out the bank's power. The ECO is not yet part
-of `make signoff` (`TILE_ROUTED=tile-eco-take` makes it so, untried).
+The timing ECO (`make tile-eco`, outside `make signoff` and CI) has not run on `r36`. On `r33`'s routed database,
+with the script of commit 859d34e and 100 setup moves a phase (`r33e`), it routed to its end with no violation,
+and its sign-off run read setup -56.9 ps at SS over 103 endpoints and 107 pins over the slew limit. Size,
+equivalence and the synthesized netlist's gate simulation could not run from the ECO's folder, and `levels`
+did not find the bank's run, so that run left out the bank's power. `make signoff TILE_ROUTED=tile-eco-take`
+signs off the ECO's database instead of the flow's; it has not run in a `make signoff`.
 
-On `r33`'s final databases the own checks pass scan shift, both four-state reset simulations, the power cycle,
-the hand-off check (both levels' views at SS, TT and FF) and the hand-off IR drop (VDD 2.12%, VDD_SF 2.40%,
-VSS 2.28% at 1.25 times peak power, against 3.0%). Flat timing fails on the design's own misses above. The clamp
-trace and the final UPF check missed there by counting repair buffers as gates; corrected, both pass on `r33`'s
-final netlist. Every open item is listed in `signoff/pending` with its figure and cause.
+On `r36`'s final databases the own checks pass the final floorplan check, scan shift (SCAN PASS, 9 chains), both
+four-state reset simulations, the power cycle, the clamp trace, SLVT share, utilization, channels, clock skew
+(port registers within 24.7 ps of their mean) and the final UPF check. Flat timing fails on the design's own
+misses above (func at SS: setup -74.9 ps, hold -11.1 ps). The hand-off check and the hand-off IR drop did not
+finish in `r36`: `make signoff`'s hand-off step places the tile again (the placed bank's views are rewritten, and
+the flow's placement step follows file dates; the routed tile is not touched), and the run was stopped there. On
+`r33`'s databases both passed. Every open item is listed in `signoff/pending` with its figure and cause.
 
 The RTL changed after its freeze (commit 909f969) for four faults of the APB registers and the power sequencer
-(commits d37da8f and a4c62b3). `STATUS`, `BIST_FAIL` and `PERR_COUNT` cross to `pclk` as one snapshot, the APB
-port answers every transfer with `PSLVERR` while it is in reset, and `BIST_DONE` falls when an unpark with BIST
-starts. The testbench checks each fault, and the unit testbench of `sf_apb_regs` (`make apb-regs-test`, in CI)
-reads the snapshot against skewed inputs. Each check fails on the RTL of commit 5d32560 (`tb/README.rst`).
-Every bring-up with `BIST_EN` set tests all 20 SRAMs, the line buffer's four included, and the `bist` run
-checks it at two unparks. Reads of `STATUS`, `BIST_FAIL` and
-`PERR_COUNT` after `presetn` wait for a snapshot from `clk_core`, so they do not complete while `clk_core` is
-stopped.
+(commits d37da8f and a4c62b3) and for the line buffer's BIST (commit 52b1828). `STATUS`, `BIST_FAIL` and
+`PERR_COUNT` cross to `pclk` as one snapshot, the APB port answers every transfer with `PSLVERR` while it is in
+reset, and `BIST_DONE` falls when an unpark with BIST starts. Every bring-up with `BIST_EN` set tests all 20
+SRAMs, the line buffer's four included. The testbench checks each of these, and the unit testbench of
+`sf_apb_regs` (`make apb-regs-test`, in CI) reads the snapshot against skewed inputs (`tb/README.rst`). Reads of
+`STATUS`, `BIST_FAIL` and `PERR_COUNT` after `presetn` wait for a snapshot from `clk_core`, so they do not
+complete while `clk_core` is stopped.
 
 The integration notes are in `doc/integration.rst`.
 
